@@ -1,0 +1,571 @@
+.. ==========================================================================
+.. plan.rst : murrelet-pa specification and implementation plan
+.. ==========================================================================
+
+==========================
+murrelet-pa specification
+==========================
+
+1 Design
+========
+
+murrelet-pa is a bit-serial SIMD array of 512 processing elements (PEs) that
+computes exact two's-complement dot products of one- to eight-bit operands.
+It runs from one core clock, ``core_clk``, at 1.0667 GHz (937.5 ps), which is
+the LPDDR5-6400 data rate divided by six. It is implemented in ASAP7 and timed
+at SS, 0.63 V, 100 C with 5% on-chip variation, and at FF for hold.
+
+The design has two levels. The partition ``pa_tile`` holds 64 PEs, a register
+file of ``RF_ROWS`` rows of 64 bits, a reduction tree and a 24-bit accumulator.
+It is hardened once and placed eight times. The top ``murrelet_pa`` holds the
+sequencer, the instruction SRAM, eight buffer SRAMs with their feeders, the
+final adder, a 128-bit load stream, a 128-bit store stream and an AHB-Lite
+slave in the fabric clock domain.
+
+A program of 64-bit instruction words is loaded into the instruction SRAM and
+issued to all eight tiles in lockstep, one word per cycle. A compute word
+carries PE, register-file, reduction and feeder fields side by side, so row
+moves overlap arithmetic. Nothing stalls after issue: the sequencer holds a
+word at issue until every resource that it needs is free.
+
+The main figures are listed below.
+
+=================================  ===============================
+Item                               Value
+=================================  ===============================
+PEs                                512, in 8 tiles of 64
+Register file                      ``RF_ROWS`` x 64 bits per tile
+``RF_ROWS``                        32 (accepted range 32 to 48)
+Operand precision                  1 to 8 bits, two's complement
+Tile accumulator                   24 bits
+Final sum                          27 bits, exact
+Instruction SRAM                   256 words of 64 bits
+Buffer SRAMs                       8, one per tile, 256 rows of 64 bits
+INT8 dot product, 64 terms         64 issue cycles per tile
+Load and store streams             128 bits, valid/ready
+Configuration                      AHB-Lite slave, 32 bits
+=================================  ===============================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed below.
+
+==============  =========  ===============================================
+Clock           Period     Use
+==============  =========  ===============================================
+``core_clk``    937.5 ps   tiles, sequencer, feeders, SRAMs, streams
+``fabric_clk``  2.5 ns     AHB-Lite slave and its registers
+==============  =========  ===============================================
+
+The two clocks are asynchronous. Setup uncertainty is 28 ps on ``core_clk``
+and 75 ps on ``fabric_clk``; hold uncertainty is 8 ps and 10 ps. In the scan
+shift mode (``shift``) both clocks run at 10 ns with ``scan_en`` high.
+
+2.2 Resets
+----------
+
+Every flip-flop has a synchronous reset or none, because ASAP7 has no scan
+flip-flop with an asynchronous reset. The register file, the SRAM contents
+and the configuration copies in the core keep their values through every
+reset.
+
+``core_rst_n`` is asynchronous and active low. It enters a two-stage
+synchronizer on ``core_clk`` and then a registered tree of three stages to
+the tiles and top units, so the core logic enters and leaves reset five
+``core_clk`` edges after the pin. ``core_rst_n`` must stay low for at least
+32 ``core_clk`` cycles and at least 12 ``fabric_clk`` cycles (30 ns), with
+both clocks running. That length covers the synchronizer, the tree, the
+12-edge pipeline and the fabric side's view of the reset.
+
+``fabric_rst_n`` is the AHB-Lite HRESETn. It is released on a ``fabric_clk``
+edge and resets the AHB slave directly. A copy is synchronized into the core
+domain for the crossings only. It must stay low for at least 12
+``fabric_clk`` cycles (30 ns), with both clocks running.
+
+The table gives the effect of each reset alone.
+
+=====================  ======================================================
+Reset                  Effect
+=====================  ======================================================
+``core_rst_n`` alone   Sequencer idle, pipeline and tiles' PE state cleared
+                       (carry 0, mask 1, multiplier bit 0), accumulators and
+                       snapshots 0, load skid buffer, stream write buffer,
+                       ring state and store FIFO emptied. ``ld_ready`` and
+                       ``st_valid`` are low from the first edge of reset
+                       until three edges after it ends. Sticky errors are
+                       cleared. The AHB slave stays up: reads return OKAY,
+                       a core-bound write ends with ERROR, and ``BUSY``
+                       clears when the fabric side sees the reset.
+``fabric_rst_n`` alone AHB registers, the busy pending bit and ``irq`` are
+                       cleared, and ``ahb_hreadyout`` is high. The core is
+                       not disturbed: a running program continues, and the
+                       core's configuration copies keep their values while
+                       the fabric's read-back copies return to reset values.
+Both                   Both of the above.
+=====================  ======================================================
+
+No port accepts a transfer while the logic behind it is in reset: the load
+stream holds ``ld_ready`` low, the store stream holds ``st_valid`` low, and
+the AHB slave takes no transfer during ``fabric_rst_n``.
+
+2.3 Modes
+---------
+
+=========  ============================================================
+Mode       Conditions
+=========  ============================================================
+``func``   ``scan_en`` = 0, both clocks at their functional periods
+``shift``  ``scan_en`` = 1, both clocks at 10 ns
+=========  ============================================================
+
+3 Instruction word
+==================
+
+The word map is frozen. The reference model and the RTL decode it from the
+same tables, given here. Bit 63 selects a compute word (0) or a control
+word (1). Bits that a word does not use must be 0 and are ignored.
+
+3.1 Compute word
+----------------
+
+The fields of a compute word are listed below.
+
+=======  ===========  =======================================================
+Bits     Field        Meaning
+=======  ===========  =======================================================
+5:0      ``row_a``    register-file row of operand a
+11:6     ``row_b``    register-file row of operand b
+17:12    ``row_d``    register-file row written through port D
+18       ``d_en``     port D write enable
+20:19    ``d_sel``    port D data: 0 result, 1 west neighbour's a,
+                      2 east neighbour's a, 3 result
+21       ``mask_use`` PEs with mask 0 keep their port D bit and carry
+24:22    ``alu``      PE operation, table 3.3
+26:25    ``cin``      carry in: 0 carry register, 1 zero, 2 one,
+                      3 carry register
+28:27    ``state``    0 none, 1 mask from result, 2 multiplier bit from a,
+                      3 mask set to 1
+34:29    ``row_w``    register-file row written through port W
+35       ``w_en``     row load: buffer SRAM row at the load counter to
+                      port W, then load counter + 1
+41:36    ``row_r``    register-file row read through port R
+43:42    ``r_dest``   0 none, 1 row store to the buffer SRAM at the store
+                      counter, then store counter + 1, 2 row store to the
+                      store stream, 3 none
+44       ``red_en``   add the PE result count to the accumulator
+45       ``red_shift`` shift the accumulator left by one first
+46       ``red_sub``  subtract the count instead
+47       ``red_end``  end of sum
+53:48    ``repeat``   issue the word ``repeat`` + 1 times
+55:54    ``step_a``   ``row_a`` step per issue: 0 none, 1 +1, 2 -1, 3 none
+57:56    ``step_b``   ``row_b`` step per issue, coded as ``step_a``
+59:58    ``step_d``   ``row_d`` step per issue, coded as ``step_a``
+62:60    reserved     0
+63       ``kind``     0
+=======  ===========  =======================================================
+
+3.2 Rows, repeat and bases
+--------------------------
+
+For issue k of a word (k = 0 to ``repeat``), the rows used are
+
+* row A = ``row_a`` + k x step_a + ``cbase`` (mod 64), and row B, row D alike,
+* row R = ``row_r`` + k + ``cbase`` (mod 64),
+* row W = ``row_w`` + k + ``lbase`` (mod 64),
+
+where ``cbase`` and ``lbase`` are the compute and load base registers of the
+sequencer. Ports W and R act on every issue of a repeat. ``red_shift`` acts
+on the first issue only and ``red_end`` on the last issue only. Every other
+field acts on every issue.
+
+A row at or above ``RF_ROWS`` reads as 0, and a write to it is dropped.
+
+3.3 PE operations
+-----------------
+
+Each PE i reads a = RF[row A][i] and b = RF[row B][i] and holds a carry C,
+a mask M and a multiplier bit Q. The carry in c is selected by ``cin``.
+The result s and the carry out are given below.
+
+=====  =========  ==================  ===========================
+Code   Name       Result s            Carry out
+=====  =========  ==================  ===========================
+0      ``ADD``    a ^ b ^ c           maj(a, b, c)
+1      ``SUB``    a ^ ~b ^ c          maj(a, ~b, c)
+2      ``AND``    a & b               unchanged
+3      ``OR``     a | b               unchanged
+4      ``XOR``    a ^ b               unchanged
+5      ``PASS``   a                   unchanged
+6      ``ADDQ``   a ^ (b & Q) ^ c     maj(a, b & Q, c)
+7      ``NOT``    ~a                  unchanged
+=====  =========  ==================  ===========================
+
+A subtraction a - b over several rows starts with ``cin`` = 2 (carry one)
+and continues with ``cin`` = 0. A PE is enabled when ``mask_use`` is 0 or
+its M is 1. An enabled PE loads its carry out into C for codes 0, 1 and 6.
+``state`` acts on every PE, enabled or not: code 1 loads M with s, code 2
+loads Q with a, code 3 sets M.
+
+Port D writes, in an enabled PE and when ``d_en`` is 1, the value that
+``d_sel`` selects: s, the west neighbour's a or the east neighbour's a. A
+disabled PE keeps its bit.
+
+3.4 Shift chain
+---------------
+
+The 512 PEs form one chain. PE i of tile t has the global index
+g = 64 t + i. Its west neighbour is g - 1 and its east neighbour g + 1. The
+west end (g = 0) and the east end (g = 511) read 0 from outside the array.
+
+3.5 Control word
+----------------
+
+A control word has ``kind`` = 1 and an operation in bits 61:58. It takes one
+issue cycle and does no PE, register-file or reduction work.
+
+=====  =============  =================================================
+Code   Name           Action
+=====  =============  =================================================
+0      ``NOP``        none
+1      ``HALT``       stop issue; the run ends when the pipeline drains
+2      ``SET_LD``     load counter = bits 7:0
+3      ``SET_ST``     store counter = bits 7:0
+4      ``SET_BASE``   ``cbase`` = bits 5:0, ``lbase`` = bits 13:8
+5      ``LOOP``       if the loop counter is not 0: decrement it,
+                      ``cbase`` ^= bits 21:16, ``lbase`` ^= bits 29:24,
+                      and continue at address bits 7:0
+6      ``SET_LOOP``   loop counter = bits 15:0
+7      ``WAIT``       hold until the oldest unwaited ring slot is full,
+                      then mark it waited and set the load counter to
+                      its first row
+8      ``RELEASE``    free the oldest waited ring slot
+9-15   reserved       as ``NOP``
+=====  =============  =================================================
+
+A taken ``LOOP`` costs one extra cycle, because the word after it has
+already been fetched. Bits 57:30 of a control word are reserved.
+
+4 Sequencer
+===========
+
+4.1 Issue
+---------
+
+``START`` sets the program counter to ``START_PC`` and begins fetching. Each
+fetched word is issued ``repeat`` + 1 times on consecutive cycles unless
+issue is held. A run ends with ``HALT``. The run's completion is signalled
+(``BUSY`` falls and ``IRQ_STATUS.DONE`` is set) when the last issued word
+has left the pipeline and its sum and row beats are in the store FIFO.
+
+The sequencer holds a word at issue while any of the following holds:
+
+* it loads a row (``w_en``) and a row store to a buffer SRAM issued in one of
+  the three cycles before, because the store writes the SRAM at edge 5 and
+  the load reads it at edge 2;
+* the store FIFO's unreserved room is below what the word needs at this
+  issue: 1 beat for ``red_end`` on its last issue, plus 4 beats for
+  ``r_dest`` = 2;
+* it is a ``WAIT`` and the oldest unwaited ring slot is not full.
+
+A hold keeps the order of issue. A word never holds for a resource that an
+earlier word frees later, so a program cannot deadlock the sequencer, but
+for a ``WAIT`` on a slot that the load stream never fills.
+
+4.2 Errors
+----------
+
+Ports D and W writing the same row in one issue is a program error. Port W
+wins in every PE, and the sticky bit ``ERR_COLLIDE`` is set. A load-stream
+beat bound for the instruction SRAM while a run is active is discarded and
+sets ``ERR_PROG_DROP``. ``CTRL.CLEAR_ERRORS`` clears both.
+
+5 Tile
+======
+
+5.1 Register file
+-----------------
+
+The register file holds ``RF_ROWS`` rows of 64 scan flip-flops. In each cycle
+it serves reads through ports A, B and R and writes through ports D and W,
+all in one pipeline stage. Reads see the value written by every earlier
+word. Each row has one clock gate, enabled when port D or port W writes the
+row; a masked PE keeps its bit through a hold multiplexer.
+
+5.2 Reduction and accumulator
+-----------------------------
+
+A compressor tree of full adders counts the ones among the 64 PE results s
+of a cycle, whether or not the PEs are masked, in two pipeline stages. The
+tree follows the carry-save principle of *Arithmetic Circuits and Residue
+Number Representation*, section on multi-operand addition: full adders
+reduce three bits of one weight to a sum and a carry, layer by layer, and a
+short carry-propagate adder forms the 7-bit count.
+
+The accumulator A (24 bits, modulo 2^24) then computes
+
+    A' = (``red_shift`` ? 2A : A) + (``red_en`` ? (``red_sub`` ? -n : n) : 0)
+
+where n is the count. With ``red_end``, A' is copied to the snapshot
+``acc_sum``, ``acc_valid`` is high for one cycle and A restarts from 0.
+Otherwise A = A'.
+
+5.3 Dot product
+---------------
+
+An INT8 dot product of 64 terms is the sum over bit pairs (j, k) of
++-2^(j+k) times the count of (w_j AND a_k), negative where exactly one of j
+and k is 7. The program walks the diagonals j + k = 14 down to 0, with
+``red_shift`` on the first word of each diagonal and steps +1 on row A and
+-1 on row B. Diagonals 7 to 12 have end pairs of the other sign and are split
+into three words. The product takes 27 words, 64 issue cycles, and no bubble.
+
+The sustained program holds two operand sets of 16 rows (8 weight and 8
+activation bit planes), one at rows 0 to 15 and one at rows 16 to 31. Each
+loop pass computes on one set while its row loads fill the other, and
+``LOOP`` toggles both bases with 16. A pass is 64 compute cycles plus
+``WAIT``, ``RELEASE`` and ``LOOP`` (4 cycles), so 68 cycles per dot product
+per tile against the required 80.
+
+6 Feeders and buffer SRAMs
+==========================
+
+6.1 Port use
+------------
+
+Buffer SRAM t serves tile t. All eight tiles load and store in lockstep, so
+all eight SRAMs are busy in the same cycles. An SRAM's single port serves, in
+order of priority, row loads (read at edge 2), row stores (write at edge 5)
+and stream writes. The sequencer's interlock in 4.1 keeps loads and stores
+apart, so only stream writes ever wait.
+
+6.2 Ring of slots
+-----------------
+
+The load stream writes a ring of slots of 16 rows, set by ``RING``: ``n``
+slots starting at slot ``b`` (slot s covers SRAM rows 16 (b + s) to
+16 (b + s) + 15, with b + s taken modulo 16). Rows outside the ring are
+never written by the stream, so resident data such as reused weights stays
+there until a row store changes it.
+
+A slot is filled by 64 beats. Beat j of a slot writes ``ld_data[63:0]`` to
+SRAM 2q and ``ld_data[127:64]`` to SRAM 2q + 1, at row r of the slot, with
+q = j mod 4 and r = j div 4. Slots are filled, waited and released in ring
+order. A slot is occupied from its first accepted beat until its release.
+It is full when all 128 of its rows are written into the SRAMs. A beat that
+would start a slot while all ``n`` slots are occupied is not accepted.
+
+``RELEASE`` frees its slot three cycles after issue, so every row load
+issued before it has read the SRAM. A slot is never released by a row load,
+so a program may load the rows of a waited slot any number of times until
+it releases it.
+
+A ``RING`` write or ``CTRL.RING_RESET`` empties the ring: every slot is free
+and the next beat starts slot 0. Beats already in the stream write buffer
+are still written.
+
+6.3 Stream write buffer
+-----------------------
+
+Accepted buffer beats wait in a buffer of two beats and are written in a
+cycle in which the SRAM port is free. ``ld_ready`` is low while the buffer
+is full.
+
+7 Streams
+=========
+
+7.1 Load stream
+---------------
+
+A beat is accepted at a ``core_clk`` edge where ``ld_valid`` and
+``ld_ready`` are high. ``LD_DEST`` at that edge selects its destination:
+the ring (0) or the instruction SRAM (1). A beat for the instruction SRAM
+writes ``ld_data[63:0]`` at the program pointer, which then advances by one
+(modulo 256); ``ld_data[127:64]`` is ignored. Such a beat is accepted and
+discarded while a run is active. A ``START`` is held until no instruction
+beat is waiting.
+
+7.2 Store stream
+----------------
+
+The store stream carries sums and rows from one FIFO of eight beats, in
+issue order. A sum beat holds the final sum in bits 26:0 and its sign in bits
+127:27. A row store to the stream gives four beats; beat q holds tile 2q's
+row in bits 63:0 and tile 2q + 1's row in bits 127:64. When one word ends a
+sum and stores a row to the stream, the sum beat comes first.
+
+A beat leaves at an edge where ``st_valid`` and ``st_ready`` are high. The
+room check of 4.1 reserves each beat at issue, so the FIFO never
+overflows whatever ``st_ready`` does.
+
+7.3 Final adder
+---------------
+
+The final sum is the exact sum of the eight tiles' 24-bit snapshots, each
+sign-extended, in 27 bits. All tiles end a sum in the same cycle.
+
+8 Pipeline
+==========
+
+The table gives the ``core_clk`` edge, counted from issue, at which each
+register loads. Issue is edge 0, which loads the sequencer's issue
+register.
+
+=====  ===================================================================
+Edge   Register
+=====  ===================================================================
+0      issue register in ``pa_seq`` (rows already stepped and based)
+1      broadcast register of each column zone, which also drives its
+       buffer SRAMs' address
+2      tile input register; the buffer SRAM samples a row-load address
+3      tile decode register with one-hot row selects, one copy for each
+       group of 16 PEs; ``fd_wdata`` register fed by SRAM ``rd_out``
+4      register-file write through ports D and W; PE state; port R data
+       register at the tile output; PE result register for the tree
+5      first reduction stage; buffer SRAM write of a row store; row beats
+       of a stream store captured
+6      second reduction stage (the count)
+7      accumulator and snapshot; ``acc_valid``
+8      tile sums captured in the band
+9, 10  final adder stages
+11     sum beat written into the store FIFO
+=====  ===================================================================
+
+An instruction reaches the register-file write in every tile at edge 4,
+within the required five. A stage added later on any zone is added to every
+zone and to the instruction path alike, so the tiles stay in lockstep.
+
+9 Crossings
+===========
+
+Configuration crosses from fabric to core as command holding registers
+qualified by a request toggle. The holding registers have no reset and load
+only when a new request is made, so a fabric reset cannot change them while
+the core captures them. The core answers each command with an acknowledge
+toggle. A toggle is never changed to abort. While the receiving side is in
+reset, or sees the other side in reset, and for three cycles after, its
+last-seen copy of each toggle follows its synchronizer, so no edge is taken
+across a reset.
+
+An AHB write bound for the core is not posted: ``ahb_hreadyout`` stays low
+until the acknowledge returns. It ends with ERROR if the synchronized core
+reset is seen first, or if the core is in reset when it starts.
+
+Status returns as held data with a toggle (the sticky errors) or Gray-coded
+(the sum counter). ``BUSY`` reads as a fabric pending bit OR the
+synchronized core busy. The pending bit is set by an accepted ``START`` write
+and cleared only by the done toggle, which the core sends once for each
+accepted start, or when the fabric sees the core reset. A ``START`` written
+while ``BUSY`` reads 1 ends with ERROR and is not sent, so the core never
+receives a start while it runs.
+
+Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one core
+period.
+
+10 Test and clock gating
+========================
+
+Every flip-flop is a scan flip-flop. Clock gates are ASAP7 ``ICGx*`` cells
+behind the wrapper ``cell_clock_gate``, with their SE pin on ``scan_en``.
+Each tile has eight chains, each ending in a negative-level lockup latch
+(``DLLx1``) ahead of ``scan_out``. Top chain c (0 to 7) runs through chain c
+of tiles 0 to 3 across the channels and chain 8 + c through tiles 4 to 7;
+the top's own flip-flops join these chains in the band. Lockup latches sit
+where a chain changes clock.
+
+11 Floorplan
+============
+
+The outline is a rectangle of about 3:2. The tiles sit in two rows of four
+with a band between them that holds the nine SRAMs, the feeders, the
+sequencer and the rest of the top. Streams enter on the west edge within the
+band's span, and AHB-Lite and ``irq`` on the south edge at the channel
+between tiles 1 and 2.
+
+The bottom row holds tiles 0 to 3 from west to east in R0. The top row holds
+tiles 4 to 7 from east to west in R180, so every tile's band side faces the
+band and the shift chain is a snake. Links 0-1, 1-2, 2-3, 4-5, 5-6 and 6-7
+cross a 10 um channel. Link 3-4 runs up the east end of the band through
+top-level repeaters.
+
+Column zone p (0 to 3) lies between bottom tile p and top tile 7 - p and
+holds both tiles' buffer SRAMs and feeders. The 25 x 25 um keep-out of the
+process and temperature monitor sits in the band east of centre, near the
+line of the channel between tiles 2 and 3, with a placement blockage and a
+signal-routing blockage on every layer. The instruction SRAM sits west of
+the centre line with the sequencer beside it.
+
+Inside a tile, PE columns run west to east with PE 0 at the west edge, and
+register-file rows run across the tile. Feeder row pins ``fd_*[i]`` sit on
+the band side above PE column i, the instruction and sum pins at the middle
+of the band side, and the shift pins on the west and east edges near the
+band side.
+
+Tiles route signals on M1 to M6 with supply pins on M6. The top routes
+signals on M1 to M7, and M8 and M9 carry a power mesh that reaches the
+tiles' M6 pins through M7 straps.
+
+The first estimate of the sizes is below. It is derived again from each
+synthesis.
+
+=================  ============================================
+Item               Estimate
+=================  ============================================
+Tile cells         about 24,000, about 3,400 um2
+Tile core          about 86 x 87 um, 52% after routing
+Channels           10 um
+Band               about 74 um tall
+Die                about 386 x 256 um
+SRAM halo          2 um
+=================  ============================================
+
+12 Timing budgets
+=================
+
+12.1 Register-file loop
+-----------------------
+
+The loop from register-file read through the PE and neighbour select to
+write-back is one cycle. Its budget at SS with 5% derate is given below.
+
+======================================================  ======
+Step                                                    ps
+======================================================  ======
+clock to Q, scan flip-flop                              115
+read multiplexer, 32 rows, with column wire             180
+PE adder and neighbour select                           90
+write data across the column and hold multiplexer       80
+setup                                                   40
+uncertainty and derate                                  55
+total                                                   560
+======================================================  ======
+
+12.2 Tile ports
+---------------
+
+Tile port budgets count from the tile's clock pin. A shift across tiles
+replaces the adder with the tile boundary. Each tile has at most 450 ps from
+its clock pin to ``sh_*_out`` and a setup time of at most 200 ps at
+``sh_*_in``. With 130 ps for link 3-4, 28 ps of uncertainty, 29 ps of late
+data derate and 20 ps of derate on the clock paths that the two tiles do not
+share, the path takes 857 ps and leaves 80 ps of the 937.5 ps period.
+
+The instruction inputs ``ins_*`` are launched by the zone broadcast
+registers at edge 1 and captured by the tile input register at edge 2. They
+get an input delay of 450 ps from the clock pin, which leaves the band's
+launch, a wire of up to 120 um and the tile's input buffering. ``fd_wdata``
+comes from SRAM ``rd_out``, which is valid 218 ps after the SRAM's clock (240
+ps with the 10% derate on its typical-only view), and gets an input delay of
+500 ps. ``fd_rdata``, ``acc_sum`` and ``acc_valid`` leave registers and get
+an output delay of 487.5 ps, so they leave within 450 ps of the clock pin.
+
+13 Power grid
+=============
+
+The IR-drop limit of 3% is shared as 0.5% in the tile and 2.5% at the top.
+Each rail is fed only at its bumps, on a pitch of at most 50 um per rail,
+given to sign-off as pad areas on the M9 straps. Each SRAM is counted at
+3 mW.
