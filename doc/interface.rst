@@ -83,8 +83,10 @@ Port                      Dir    Width    Function
 
 The ``ins_*`` inputs carry one issue of a word, with the repeat already
 expanded by the sequencer: ``ins_red_shift`` is high only on the first issue
-and ``ins_red_end`` only on the last. When no word issues, every enable is
-low and ``ins_alu``, ``ins_cin`` and ``ins_state`` are 0. ``sh_*_out`` are
+and ``ins_red_end`` only on the last. When no compute word issues, every
+enable is low, ``ins_alu`` is 2 (``AND``, which leaves the carry alone), and
+``ins_cin`` and ``ins_state`` are 0. The tile's own pipeline takes the same
+values in reset. ``sh_*_out`` are
 combinational from the register file's port A read.
 
 2 Streams
@@ -190,13 +192,19 @@ Register         Bits    Field            Meaning
 
 A ``CTRL`` write with several bits set does ``CLEAR_ERRORS``, then
 ``RING_RESET``, then ``START``. A ``RING`` write also empties the ring.
-``SLOTS`` above 16 is taken as 16. ``irq`` is ``IRQ_STATUS.DONE`` AND
+``SLOTS`` above 16 is taken as 16 by the core and reads back as written.
+``SUMS`` is cleared by a core reset and reads as any value while
+``CORE_RESET`` is 1. ``irq`` is ``IRQ_STATUS.DONE`` AND
 ``IRQ_EN.DONE``, registered on ``fabric_clk``.
 
 ``STATUS`` and ``SUMS`` reach the fabric through synchronizers, so they lag
 the core by up to four ``fabric_clk`` cycles. ``BUSY`` is exact in the other
 direction: it reads 1 from the cycle after a ``START`` write completes until
-the run's done toggle is seen.
+the run's done toggle is seen, and for up to two ``fabric_clk`` cycles
+after ``IRQ_STATUS.DONE`` is set, while the core's busy level settles. The
+core ignores a request for three of its cycles after it sees a fabric reset
+end, so the first core-bound write after a fabric reset takes a few more
+wait states.
 
 4 Conflicts and order
 =====================

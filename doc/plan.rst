@@ -69,9 +69,11 @@ shift mode (``shift``) both clocks run at 10 ns with ``scan_en`` high.
 ----------
 
 Every flip-flop has a synchronous reset or none, because ASAP7 has no scan
-flip-flop with an asynchronous reset. The register file, the SRAM contents
-and the configuration copies in the core keep their values through every
-reset.
+flip-flop with an asynchronous reset. The register file and the SRAM
+contents keep their values through every reset. The core's configuration
+copies (``START_PC``, ``LD_DEST``, ``RING``) keep theirs through either reset
+alone and return to 0 when both resets are asserted together. After a core
+reset the program pointer returns to the last ``PROG_ADDR`` written.
 
 ``core_rst_n`` is asynchronous and active low. It enters a two-stage
 synchronizer on ``core_clk`` and then a registered tree of three stages to
@@ -247,7 +249,9 @@ Code   Name           Action
 =====  =============  =================================================
 
 A taken ``LOOP`` costs one extra cycle, because the word after it has
-already been fetched. Bits 57:30 of a control word are reserved.
+already been fetched. ``START`` clears ``cbase``, ``lbase``, the loop counter
+and the load and store counters. ``RELEASE`` with no waited slot does
+nothing. Bits 57:30 of a control word are reserved.
 
 4 Sequencer
 ===========

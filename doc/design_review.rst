@@ -1,0 +1,219 @@
+.. ==========================================================================
+.. design_review.rst : findings of the plan reviews and their cover
+.. ==========================================================================
+
+====================
+Design review record
+====================
+
+1 Plan review
+=============
+
+The plan was reviewed against the requirements by reading and arithmetic,
+for faults in normal operation, at limits, on errors and on mode changes.
+Each finding below gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. Bench runs are named by
+their plusargs (``test=review`` is the run ``+test=review``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A row load one to three words after a row store to the same buffer
+       SRAM address read the old row, because the store writes at edge 5
+       and the load reads at edge 2.
+     - high
+     - A row load is held at issue until three cycles after the last row
+       store (plan 4.1). Program waits count rows written into the SRAMs.
+     - ``test=review``: spill and reload at distances 1 to 6; ``WAIT``
+       with the stream write buffer full.
+   * - 2
+     - Row-load data reached port W one cycle late through a feeder
+       register, so a block load lost its last row.
+     - high
+     - SRAM address from the zone broadcast register (edge 1), sampled at
+       edge 2, ``rd_out`` straight into the tile's ``fd_wdata`` register
+       at edge 3, write at edge 4 (plan 8).
+     - ``test=review``: 16 consecutive row loads of distinct patterns;
+       RTL assertions on the issue-to-write distance.
+   * - 3
+     - A snapshot taken on the start of a new sum gave a stale first sum
+       and lost the last one.
+     - high
+     - End-of-sum flag travels with the count; the snapshot and
+       ``acc_valid`` act on it (plan 5.2).
+     - ``test=review``: one dot product then halt, two back to back,
+       program end right after a sum.
+   * - 4
+     - A row stored to the stream two words after a sum's end overtook the
+       sum, and sums overflowed a FIFO whose room counted only stores.
+     - medium
+     - One FIFO in issue order. Every beat is reserved at issue, and each
+       word's beats are written at the index reserved for them, so an
+       early row cannot overtake a later sum (plan 7.2).
+     - ``test=review`` and ``test=backpressure``: sums and stream stores
+       interleaved with ``st_ready`` low for long stretches.
+   * - 5
+     - The load stream overwrote operands not yet loaded while
+       ``ld_ready`` stayed high.
+     - high
+     - Ring of slots, each occupied from its first beat to its explicit
+       release; ``ld_ready`` falls at a slot that is still occupied
+       (plan 6.2).
+     - ``test=review``: host running ahead of the program by more than
+       one SRAM's worth of sets.
+   * - 6
+     - Throughput could be measured on preloaded data.
+     - medium
+     - The workload streams more than 16 operand sets during the
+       measurement; a beat carries rows for two SRAMs.
+     - ``test=workload`` prints ``FIGURE dot_cycles``; goal
+       ``bench_dot_cycles`` of at most 80.
+   * - 7
+     - One repeated word could not carry a diagonal's mixed signs or a
+       single shift (-1 x +1 read 255; -128 x -128 lost a term).
+     - medium
+     - Shift on the first issue of a repeat only; diagonals 7 to 12 split
+       into three words (plan 5.3).
+     - ``test=review`` extreme operands; ``test=random`` at every
+       precision from 1 to 8 bits.
+   * - 8
+     - The 64-bit word could not hold every field at 48 rows.
+     - medium
+     - Buffer SRAM addresses come from load and store counters set by
+       control words; word map frozen (plan 3).
+     - The model and the RTL decode one table; every bench run.
+   * - 9
+     - Link 3-4 overran the cycle by about 32 ps.
+     - high
+     - Tile budgets from the clock pin: at most 450 ps to ``sh_*_out``
+       and 200 ps of setup at ``sh_*_in``, leaving 80 ps (plan 12.2).
+     - Flat timing across the hierarchy at SS and FF, link 3-4 path
+       reported (not yet run).
+   * - 10
+     - The tile core was sized at 52% before layout growth.
+     - medium
+     - Core sized for 52% after routing, from the synthesized area.
+     - ``scripts/check_floorplan.py`` in CI; routed utilization at
+       sign-off.
+   * - 11
+     - Zone 2's SRAMs did not fit beside the keep-out, and one SRAM's
+       pins faced it at 2 um.
+     - medium
+     - Keep-out near the tile 2/3 channel line, instruction SRAM west of
+       centre, pin edges facing 10 um of free area.
+     - Floorplan check of the top in CI (keep-out, orientation, pin-edge
+       clearance).
+   * - 12
+     - A goal on ``dot_cycles`` would find no figure.
+     - medium
+     - Goal on ``bench_dot_cycles`` from the run ``+test=workload``.
+     - ``signoff run --only bench`` shows the figure.
+   * - 13
+     - The first AHB transfer after a fabric reset was lost behind a
+       reset synchronizer.
+     - high
+     - ``fabric_rst_n`` is HRESETn, used directly; only the core's copy is
+       synchronized (plan 2.2).
+     - ``test=resets``: AHB write and read in the first cycle after each
+       reset ends.
+   * - 14
+     - A core reset alone lost a START or repeated an old command.
+     - high
+     - Non-posted core-bound writes (ERROR when the core reset is seen),
+       toggles never changed to abort, last-seen copies follow their
+       synchronizers during and three cycles after either reset (plan 9).
+     - ``test=resets``: each reset alone, in mid-traffic and in each
+       cycle of a command crossing, at minimum length, both together from
+       random states.
+   * - 15
+     - STATUS read right after a START returned idle, and a counter could
+       tear across the crossing.
+     - medium
+     - ``BUSY`` is a fabric pending bit OR the synchronized busy; the sum
+       counter crosses in Gray code (plan 9).
+     - ``test=ahb``: START then STATUS; ``SUMS`` read while counting.
+   * - 16
+     - A program load queued behind a running program deadlocked the load
+       stream.
+     - medium
+     - Instruction beats during a run are discarded with a sticky error;
+       a START waits for queued instruction beats (plan 7.1).
+     - ``test=review``: instruction beats during a run; START with beats
+       queued.
+   * - 17
+     - Scan links between tiles had almost no hold margin.
+     - medium
+     - Each tile chain ends in a negative-level lockup latch ahead of
+       ``scan_out``.
+     - Scan shift simulation through every chain (not yet written);
+       shift-mode hold in flat timing (not yet run).
+   * - 18
+     - The cells limit allows up to three times the estimate.
+     - low
+     - No change: the ceiling of twice the estimate is deliberate; the
+       count is recorded at each synthesis.
+     - runs/ table: cells at every synthesis.
+   * - 19
+     - The top's IR share could fail in the band with bumps fed at points.
+     - medium
+     - 0.5% in the tile and 2.5% at the top; bumps at most 50 um apart per
+       rail, given as pad areas on the M9 straps.
+     - ``signoff run`` ir at both levels with the bump plan as
+       ``power.sources`` (not yet run).
+
+2 Second review
+===============
+
+A second reading of the plan gave the cases below. Each was settled in the
+specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A slot released by its last row load is freed after the first pass
+       over reused weights, and the stream overwrites them before the
+       second pass.
+     - high
+     - A slot is freed only by an explicit ``RELEASE`` word, three cycles
+       after its issue; row loads never release (plan 6.2).
+     - ``test=review``: weights reused over two passes of one slot.
+   * - 21
+     - Neither clearing rule of the start-pending bit works: cleared by the
+       acknowledge it protects nothing, cleared by a seen busy it can
+       stick.
+     - high
+     - Pending cleared only by the done toggle, sent once per accepted
+       start, or by a seen core reset; a START while ``BUSY`` reads 1 ends
+       with ERROR, so no stale done can clear a new run (plan 9).
+     - ``test=ahb`` and ``test=resets``.
+   * - 22
+     - A fabric reset could change the held command data while the core
+       captures it, so the core executes a mixed word.
+     - high
+     - Commands are sent from holding registers that have no reset and
+       load only on a new request; the resettable read-back copies are
+       outside the crossing (plan 9).
+     - ``test=resets``: fabric reset in each cycle of a command crossing.
+       RTL simulation changes all bits together, so the structure is also
+       held by the crossings check of sign-off.
+   * - 23
+     - A word that ends a sum and stores a row to the stream had no defined
+       order, and could deliver two items into room for one.
+     - medium
+     - The sum beat precedes the row beats; room for all five beats is
+       reserved at issue and both writes can land in one cycle (plan 7.2).
+     - ``test=review``: a word with ``red_end`` and ``r_dest`` = 2.
