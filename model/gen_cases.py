@@ -48,6 +48,7 @@ OPS = {
     "WRITE": 0x01, "READ": 0x02, "POLL": 0x03, "SEQ": 0x04,
     "PROGQ": 0x10, "STREAM": 0x11, "LD_DONE": 0x12, "LD_FLUSH": 0x13,
     "LD_MODE": 0x14, "ST_MODE": 0x15, "LD_BLOCKED": 0x16, "LD_COUNT": 0x17,
+    "PROG_LATE": 0x18,
     "ST_WAIT": 0x20, "ST_QUIET": 0x21, "FIGURE": 0x22, "CAPTURE": 0x23,
     "PREFIX": 0x24,
     "IDLE": 0x30, "FIDLE": 0x31, "IRQ": 0x32,
@@ -257,7 +258,7 @@ class Case:
 
 
 # ----------------------------------------------------------------------------
-# Operand helpers
+# Operands
 # ----------------------------------------------------------------------------
 
 def random_values(rng, bits, count=pa.ARRAY_PES):
@@ -913,6 +914,46 @@ def review_program_beats(case):
     case.finish()
     case.write(LD_DEST, 0)
     case.read(LD_DEST, 0)
+    review_program_beat_at_end(case)
+
+
+LATE_PC = 0x60
+LATE_SPACING = 24
+LATE_BEFORE = 3
+
+
+def review_program_beat_at_end(case):
+    # Two sums are LATE_SPACING issues apart. An instruction beat is taken
+    # LATE_BEFORE edges before the last sum beat reaches the FIFO, while the
+    # run is still active.
+    case.mark(0x30B)
+    total = pa.compute(row_a=ZERO_ROW, alu=pa.ALU["NOT"], red_en=1, red_end=1)
+    idle = pa.compute(row_a=ZERO_ROW, alu=pa.ALU["PASS"], repeat=63)
+    gap = pa.compute(row_a=ZERO_ROW, alu=pa.ALU["PASS"], repeat=LATE_SPACING - 2)
+    words = [idle, total, gap, total, pa.halt()]
+    case.load_program(LATE_PC, words)
+    # a beat that is wrongly written lands on the program's first word
+    case.write(LD_DEST, 1)
+    case.write(PROG_ADDR, LATE_PC)
+    offset = len(case.prog)
+    case.prog.append(pa.halt())
+    case.start(LATE_PC)
+    first = len(case.st)
+    case.expect(case.model_run(LATE_PC))
+    if len(case.st) != first + 2:
+        raise CaseError("the late-beat program must give two sum beats")
+    # the bench takes the first sum beat one edge after it is offered, and the
+    # instruction beat one edge after queueing it
+    case.op("PROG_LATE", data=first + 1, arg=LATE_SPACING - LATE_BEFORE - 2, mask=offset,
+            aux=LATE_BEFORE + 1)
+    case.ld_done()
+    case.both("drop_prog")
+    case.finish()
+    case.write(LD_DEST, 0)
+    case.write(CTRL, CLEAR_ERRORS)
+    case.check_status()
+    # the program is unchanged
+    case.run(LATE_PC)
 
 
 def review_collide(case):

@@ -44,3 +44,40 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# HRESETn is an AHB input and takes the AHB budget
+[[timing.port]]
+name     = "fabric_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 1.25]
+
+# scan ports: a tenth of the core period, as the tester drives them
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.09375]
+output_ns = [0.0, 0.09375]
+
+# shift mode keeps the functional budgets of the streams and the AHB-Lite port
+[[timing.port]]
+name      = ["ld_*", "st_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name      = ["ahb_*", "irq", "fabric_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# scan ports in shift mode: a tenth of the 10 ns tester period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]

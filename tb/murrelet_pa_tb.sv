@@ -33,6 +33,7 @@ module murrelet_pa_tb;
   localparam logic [7:0] OP_ST_MODE      = 8'h15;
   localparam logic [7:0] OP_LD_BLOCKED   = 8'h16;
   localparam logic [7:0] OP_LD_COUNT     = 8'h17;
+  localparam logic [7:0] OP_PROG_LATE    = 8'h18;
   localparam logic [7:0] OP_ST_WAIT      = 8'h20;
   localparam logic [7:0] OP_ST_QUIET     = 8'h21;
   localparam logic [7:0] OP_FIGURE       = 8'h22;
@@ -903,6 +904,50 @@ module murrelet_pa_tb;
   endtask
 
   // ==========================================================================
+  // Instruction beat at the end of a run
+  // ==========================================================================
+
+  // The run is active until its last sum beat is in the store FIFO, so a beat
+  // for the instruction SRAM taken a few edges before that beat is offered
+  // must still be discarded. The distance to the last sum beat is measured,
+  // because the check is void if the beat is taken too early or too late.
+  task automatic prog_late(input int beat, input int delay, input int word, input int distance);
+    int cycles;
+    cycles = 0;
+    while (st_next < beat && cycles < 100000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (st_next < beat) begin
+      fail($sformatf("store beat %0d never came", beat));
+      return;
+    end
+    repeat (delay) @(posedge core_clk);
+    ld_queue.push_back({$urandom, $urandom, prog_mem[word + 1]});
+    ld_queue_ring.push_back(1'b0);
+
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      cycles++;
+    end while (!ld_taken && cycles < 100);
+    if (!ld_taken) begin
+      fail("instruction beat at the end of a run never taken");
+      return;
+    end
+
+    cycles = 0;
+    while (st_next < beat + 1 && cycles < 1000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles != distance) begin
+      fail($sformatf("instruction beat taken %0d edges before the last sum beat left, expected %0d",
+                     cycles, distance));
+    end
+  endtask
+
+  // ==========================================================================
   // Special AHB sequences
   // ==========================================================================
 
@@ -1085,6 +1130,7 @@ module murrelet_pa_tb;
             fail($sformatf("%0d ring beats taken, expected %0d", ring_accepted, data));
           end
         end
+        OP_PROG_LATE: prog_late(int'(data), int'(argument), int'(mask), int'(aux));
         OP_ST_WAIT: begin
           start = core_cycle;
           while (st_next < int'(data) && core_cycle - start < longint'(aux)) begin

@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile : murrelet-pa build, checks and sign-off
+# ============================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+
+PYTHON  ?= /usr/bin/python3
+SIGNOFF ?= signoff
+JOBS    ?= 4
+
+TILE    := signoff/pa_tile.toml
+TOP     := signoff/murrelet_pa.toml
+RESULTS  = build/flow/$(1)/results/asap7/$(1)/base
+
+.PHONY: help ci model-test xcheck cases function early tile-place top-synth
+.PHONY: tile top signoff clean
+
+help:
+	@echo "make ci          checks of every landing (README, Testing)"
+	@echo "make model-test  pytest of the reference model"
+	@echo "make cases       regenerate tests/cases from the model"
+	@echo "make xcheck      four-state simulation: no control output unknown after reset"
+	@echo "make function    signoff lock, design, bench, coverage and mutants at both levels"
+	@echo "make tile-place  pa_tile flow through global placement and its checks"
+	@echo "make early       signoff --early on the placed tile and the top netlist"
+	@echo "make tile top    each level's flow to GDS"
+	@echo "make signoff     every level from a clean checkout, then signoff"
+
+# ----------------------------------------------------------------------------
+# Model and cases
+# ----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+FUNCTION := lock,design,bench,coverage,mutants
+
+function:
+	$(SIGNOFF) run $(TILE) --only $(FUNCTION) -j $(JOBS) --out build/signoff/ci/pa_tile.function
+	$(SIGNOFF) run $(TOP) --only $(FUNCTION) -j $(JOBS) --out build/signoff/ci/murrelet_pa.function
+
+xcheck:
+	scripts/xcheck/run.sh --out build/xcheck
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+
+tile-place:
+	$(MAKE) -C flow pa_tile-place
+
+top-synth:
+	$(MAKE) -C flow pa_tile-views-placed
+	$(MAKE) -C flow murrelet_pa-synth PA_TILE_VIEWS=$(CURDIR)/build/flow/pa_tile/results/asap7/pa_tile/placed
+
+tile:
+	$(MAKE) -C flow pa_tile-final
+
+top:
+	$(MAKE) -C flow murrelet_pa-final
+
+early: tile-place top-synth
+	$(SIGNOFF) run $(TILE) --early $(call RESULTS,pa_tile)/3_place.odb -j $(JOBS) --out build/signoff/ci/pa_tile.early
+	$(SIGNOFF) run $(TOP) --early $(call RESULTS,murrelet_pa)/1_synth.v -j $(JOBS) --out build/signoff/ci/murrelet_pa.early
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+ci: model-test xcheck function early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: tile top
+	$(SIGNOFF) run $(TILE) -j $(JOBS)
+	$(SIGNOFF) run $(TOP) -j $(JOBS)
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,180 @@
+# ============================================================================
+# murrelet_pa.sdc : top-level constraints for the func and shift modes
+# ============================================================================
+
+# Times in ps, loads in fF. The mode comes from SIGNOFF_MODE and is func
+# when neither the Tcl nor the environment variable is set (the flow).
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+switch -- $mode {
+  func {
+    set core_period        937.5
+    set core_setup         28
+    set core_hold          8
+    set fabric_period      2500
+    set fabric_setup       75
+    set fabric_hold        10
+  }
+  shift {
+    set core_period        10000
+    set core_setup         75
+    set core_hold          10
+    set fabric_period      10000
+    set fabric_setup       75
+    set fabric_hold        10
+  }
+  default {
+    error "murrelet_pa.sdc: unknown mode '$mode'"
+  }
+}
+
+create_clock -name core_clk   -period $core_period   [get_ports core_clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+
+set_clock_uncertainty -setup $core_setup   [get_clocks core_clk]
+set_clock_uncertainty -hold  $core_hold    [get_clocks core_clk]
+set_clock_uncertainty -setup $fabric_setup [get_clocks fabric_clk]
+set_clock_uncertainty -hold  $fabric_hold  [get_clocks fabric_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+# The two clocks are asynchronous in func, and every crossing goes through a
+# synchronizer or held data qualified by one. Setup is bounded at one core
+# period from launch to capture, and hold is not checked. In shift both clocks
+# come from one tester clock in phase and the chains cross through lockup
+# latches, so the crossings are timed as ordinary paths there.
+if {$mode eq "func"} {
+  # status toggles, Gray sum count and held status into fabric synchronizers
+  set_max_delay $core_period -ignore_clock_latency \
+    -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+  # request toggle, held command and fabric reset into core synchronizers
+  set_max_delay $core_period -ignore_clock_latency \
+    -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+  # asynchronous clocks, so no hold relation exists across the synchronizers
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+  # asynchronous clocks, so no hold relation exists across the synchronizers
+  set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+}
+
+# ----------------------------------------------------------------------------
+# Case analysis
+# ----------------------------------------------------------------------------
+
+# Sign-off holds scan_en per mode. The flow leaves it free, so shift paths
+# get hold repair at the functional clocks.
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+  if {$mode eq "shift"} {
+    # shift mode: every scan flip-flop and clock gate in test
+    set_case_analysis 1 [get_ports scan_en]
+  } else {
+    # func mode: scan disabled
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macro has a typical view only, so it takes twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_reference   [at_mean_arrival core_clk]
+set fabric_reference [at_mean_arrival fabric_clk]
+
+# ----------------------------------------------------------------------------
+# Load and store streams
+# ----------------------------------------------------------------------------
+
+set stream_inputs  [get_ports {ld_valid ld_data[*] st_ready}]
+set stream_outputs [get_ports {ld_ready st_valid st_data[*]}]
+
+set_input_delay  {*}$core_reference -max 375 $stream_inputs
+set_input_delay  {*}$core_reference -min 0   $stream_inputs
+set_output_delay {*}$core_reference -max 420 $stream_outputs
+set_output_delay {*}$core_reference -min 0   $stream_outputs
+
+# ----------------------------------------------------------------------------
+# AHB-Lite slave and interrupt
+# ----------------------------------------------------------------------------
+
+set ahb_delay 1250
+
+set ahb_inputs [get_ports {
+  fabric_rst_n ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
+  ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready
+}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+
+set_input_delay  {*}$fabric_reference -max $ahb_delay $ahb_inputs
+set_input_delay  {*}$fabric_reference -min 0          $ahb_inputs
+set_output_delay {*}$fabric_reference -max $ahb_delay $ahb_outputs
+set_output_delay {*}$fabric_reference -min 0          $ahb_outputs
+
+# fabric_rst_n also feeds the core's copy of the fabric reset through a
+# synchronizer. Its input delay counts into that path, so the crossing bound
+# is the input delay plus one core period.
+if {$mode eq "func"} {
+  # fabric reset into the core's reset-view synchronizer
+  set_max_delay [expr {$ahb_delay + $core_period}] -ignore_clock_latency \
+    -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
+}
+
+# ----------------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------------
+
+# core_rst_n is asynchronous and only enters the two-stage reset synchronizer,
+# which resolves a late arrival. It gets a zero input delay so that the
+# bound of one core period applies from the pin to the first stage.
+set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
+# asynchronous input into the reset synchronizer
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# asynchronous input, so it has no hold relation to core_clk
+set_false_path -hold -from [get_ports core_rst_n]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The tester drives scan_in and scan_en and strobes scan_out a tenth of the
+# period away from the clock edge. At the functional clocks nothing on these
+# ports is sampled, and the small budget leaves the half-cycle paths from
+# the tiles' lockup latches room to the ports.
+set scan_delay [expr {$core_period / 10.0}]
+
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_reference -max $scan_delay $scan_inputs
+set_input_delay  {*}$core_reference -min 0           $scan_inputs
+set_output_delay {*}$core_reference -max $scan_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0           [get_ports {scan_out[*]}]

@@ -1,0 +1,122 @@
+# ============================================================================
+# Makefile : ORFS flow stages of every level
+# ============================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+
+THIS_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+PROJECT_ROOT  := $(abspath $(dir $(THIS_MAKEFILE))/..)
+FLOW_HOME     ?= /opt/orfs/flow
+BUILD_ROOT    := $(PROJECT_ROOT)/build/flow
+OPENROAD      ?= openroad
+
+# A fixed thread count, so that a run repeats on any machine.
+NUM_CORES := 8
+
+# The platform's list bars SDF* and ICG*, which scan and clock gating need,
+# and leaves DFFHQx4, which has no scan twin. Given here on make's command
+# line, since the platform overwrites the variable.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+.PHONY: help
+help:
+	@echo "make LEVEL-STAGE, with LEVEL pa_tile and STAGE one of"
+	@echo "  synth floorplan place cts grt route final   flow up to that stage"
+	@echo "  check                                       checks of the placed database"
+	@echo "  image                                       picture of the placed database"
+	@echo "  clean                                       remove the level's build folder"
+
+# ----------------------------------------------------------------------------
+# ORFS on one level
+# ----------------------------------------------------------------------------
+
+# $(call orfs,LEVEL,TARGETS,CELLS[,ENVIRONMENT]): ORFS on LEVEL's config.mk
+# in its build folder, with CELLS barred besides the common list
+orfs = mkdir -p $(BUILD_ROOT)/$(1) && \
+  $(4) $(MAKE) --no-print-directory -C $(BUILD_ROOT)/$(1) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+    WORK_HOME=$(BUILD_ROOT)/$(1) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS='$(strip $(DONT_USE_CELLS) $(3))' $(2)
+
+results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
+
+# Checks time out after ten minutes, which fails them.
+CHECK_TIMEOUT := timeout 600
+
+# $(call check_place,LEVEL,MODE,CELLS): constraint, macro and supply checks
+check_place = $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/check_place.tcl \
+  RUN_LOG_NAME_STEM=3_check_$(2),$(3),CHECK_DATABASE=$(call results,$(1))/3_place.odb SIGNOFF_MODE=$(2) $(CHECK_TIMEOUT))
+
+# $(call check_floorplan,LEVEL): floorplan and scan targets
+check_floorplan = $(CHECK_TIMEOUT) $(OPENROAD) -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py \
+  $(1) $(call results,$(1))/3_place.odb $(PROJECT_ROOT)/flow/$(1)/config.mk
+
+# ----------------------------------------------------------------------------
+# pa_tile
+# ----------------------------------------------------------------------------
+
+# Synthesis maps without SLVT, which took over a quarter of the cells, and
+# later repair may still swap critical cells to SLVT. SLVT buffers are barred
+# throughout. Every stage runs synthesis first, so that a netlist is never
+# rebuilt with the later stages' list.
+pa_tile_SYNTH_CELLS := *_ASAP7_75t_SL
+pa_tile_CELLS       := BUF*_ASAP7_75t_SL
+
+.PHONY: pa_tile-synth pa_tile-floorplan pa_tile-place pa_tile-cts pa_tile-grt
+.PHONY: pa_tile-route pa_tile-final pa_tile-check pa_tile-image pa_tile-clean
+
+pa_tile-synth:
+	$(call orfs,pa_tile,synth,$(pa_tile_SYNTH_CELLS))
+
+pa_tile-floorplan: pa_tile-synth
+	$(call orfs,pa_tile,floorplan,$(pa_tile_CELLS))
+
+# The CI target: through placement, then every check of the placed tile.
+pa_tile-place: pa_tile-synth
+	$(call orfs,pa_tile,place,$(pa_tile_CELLS))
+	$(MAKE) --no-print-directory -f $(THIS_MAKEFILE) pa_tile-check
+
+pa_tile-check:
+	$(call check_place,pa_tile,func,$(pa_tile_CELLS))
+	$(call check_place,pa_tile,shift,$(pa_tile_CELLS))
+	$(call check_floorplan,pa_tile)
+
+pa_tile-cts: pa_tile-synth
+	$(call orfs,pa_tile,cts,$(pa_tile_CELLS))
+
+pa_tile-grt: pa_tile-synth
+	$(call orfs,pa_tile,grt,$(pa_tile_CELLS))
+
+pa_tile-route: pa_tile-synth
+	$(call orfs,pa_tile,route,$(pa_tile_CELLS))
+
+pa_tile-final: pa_tile-synth
+	$(call orfs,pa_tile,finish,$(pa_tile_CELLS))
+
+pa_tile-image:
+	CHECK_DATABASE=$(call results,pa_tile)/3_place.odb IMAGE_FILE=$(BUILD_ROOT)/pa_tile/pa_tile_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit $(PROJECT_ROOT)/flow/common/save_image.tcl
+
+pa_tile-clean:
+	rm -rf $(BUILD_ROOT)/pa_tile
+
+# Views of the placed tile, for the top's synthesis and early checks before
+# the tile is routed. They go to a variant of their own, so the routed
+# tile's views are never overwritten.
+EARLY_VIEWS := $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/placed
+
+.PHONY: pa_tile-views-placed
+pa_tile-views-placed:
+	mkdir -p $(EARLY_VIEWS)
+	cp $(call results,pa_tile)/3_place.odb $(call results,pa_tile)/3_place.sdc $(EARLY_VIEWS)/
+	$(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pa_tile/config.mk \
+	  WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=placed NUM_CORES=$(NUM_CORES) \
+	  ABSTRACT_SOURCE=3_place do-generate_abstract
+
+# ----------------------------------------------------------------------------
+# murrelet_pa
+# ----------------------------------------------------------------------------
+
+include $(PROJECT_ROOT)/flow/murrelet_pa/murrelet_pa.mk

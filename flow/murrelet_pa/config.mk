@@ -1,0 +1,103 @@
+# ============================================================================
+# config.mk : ORFS settings of the top level murrelet_pa
+# ============================================================================
+
+TOP_FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW_DIR := $(abspath $(TOP_FLOW_DIR)/../common)
+PROJECT_ROOT    := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME      = murrelet_pa
+export DESIGN_NICKNAME  = murrelet_pa
+export PLATFORM         = asap7
+
+export VERILOG_FILES    := $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+                           $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE         := $(PROJECT_ROOT)/constraints/murrelet_pa.sdc
+export CONSTRAINTS_FILE := $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The tile's abstract and timing views come from its own flow. Another set
+# can be named on make's command line. The tile's RTL is not read: its
+# Liberty cell is the black box, since slang's black box of the RTL keeps a
+# generate index as a parameter that no instance sets.
+PA_TILE_VIEWS    ?= $(PROJECT_ROOT)/build/flow/pa_tile/results/asap7/pa_tile/base
+PA_TILE_LEF      ?= $(PA_TILE_VIEWS)/pa_tile.lef
+PA_TILE_SLOW_LIB ?= $(PA_TILE_VIEWS)/pa_tile_slow.lib
+PA_TILE_FAST_LIB ?= $(PA_TILE_VIEWS)/pa_tile_fast.lib
+
+SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+export PA_TILE_LEF
+export ADDITIONAL_LEFS  = $(SRAM_LEF) $(PA_TILE_LEF)
+export ADDITIONAL_LIBS  = $(SRAM_LIB) $(PA_TILE_SLOW_LIB)
+export SYNTH_BLACKBOXES = pa_tile
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# As in the tile: LVT first for flops and clock buffers, no stock adder map.
+export SYNTH_HDL_FRONTEND     = slang
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 937.5
+
+# ----------------------------------------------------------------------------
+# Corners for repair
+# ----------------------------------------------------------------------------
+
+# The SRAM has one typical view, which serves both corners under the SDC's
+# wider derate.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PA_TILE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PA_TILE_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# floorplan.py derives the outline and the macro plan from the tile's LEF.
+FLOORPLAN_DIR := $(WORK_HOME)/floorplan
+include $(FLOORPLAN_DIR)/floorplan.mk
+
+export FLOORPLAN_PLAN     = $(FLOORPLAN_DIR)/floorplan.tcl
+export FOOTPRINT_TCL      = $(TOP_FLOW_DIR)/footprint.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder counts the tiles' clock pins with the insertion that
+# their Liberty gives. Port budgets follow the tree, so timing is repaired
+# once the SDC is read again on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_before.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_after.tcl
+export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report_before.tcl

@@ -1,0 +1,85 @@
+# ============================================================================
+# murrelet_pa.mk : flow targets of the top level murrelet_pa
+# ============================================================================
+
+# Included by flow/Makefile, whose orfs and results it uses.
+# PA_TILE_VIEWS names the folder of the tile's LEF and Liberty views.
+
+TOP_DIR       := $(PROJECT_ROOT)/flow/murrelet_pa
+TOP_BUILD     := $(BUILD_ROOT)/murrelet_pa
+TOP_RESULTS    = $(call results,murrelet_pa)
+PA_TILE_VIEWS ?= $(call results,pa_tile)
+PYTHON        ?= python3
+
+top_views = PA_TILE_LEF=$(PA_TILE_VIEWS)/pa_tile.lef \
+  PA_TILE_SLOW_LIB=$(PA_TILE_VIEWS)/pa_tile_slow.lib \
+  PA_TILE_FAST_LIB=$(PA_TILE_VIEWS)/pa_tile_fast.lib
+
+top_orfs = $(call orfs,murrelet_pa,$(top_views) $(1))
+
+.PHONY: murrelet_pa-plan murrelet_pa-synth murrelet_pa-floorplan murrelet_pa-place
+.PHONY: murrelet_pa-check murrelet_pa-cts murrelet_pa-bumps murrelet_pa-image murrelet_pa-clean
+
+# ----------------------------------------------------------------------------
+# Floorplan plan
+# ----------------------------------------------------------------------------
+
+# The flow does not see the plan as an input of the floorplan step, so a
+# changed plan removes that step's result.
+murrelet_pa-plan:
+	rm -rf $(TOP_BUILD)/floorplan.next
+	$(PYTHON) $(TOP_DIR)/floorplan.py --tile-lef $(PA_TILE_VIEWS)/pa_tile.lef \
+	  --sram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  --out $(TOP_BUILD)/floorplan.next
+	if ! diff -rq $(TOP_BUILD)/floorplan.next $(TOP_BUILD)/floorplan >/dev/null 2>&1; then \
+	  rm -rf $(TOP_BUILD)/floorplan $(TOP_RESULTS)/2_1_floorplan.odb; \
+	  mv $(TOP_BUILD)/floorplan.next $(TOP_BUILD)/floorplan; \
+	fi
+	rm -rf $(TOP_BUILD)/floorplan.next
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+murrelet_pa-synth: murrelet_pa-plan
+	$(call top_orfs,synth)
+
+murrelet_pa-floorplan: murrelet_pa-plan
+	$(call top_orfs,floorplan)
+
+# The CI target: through placement, then every check of the placed top.
+murrelet_pa-place: murrelet_pa-plan
+	$(call top_orfs,place)
+	$(MAKE) --no-print-directory -f $(THIS_MAKEFILE) murrelet_pa-check
+
+# Constraint, macro and supply checks in both modes, then the floorplan and
+# scan targets.
+murrelet_pa-check:
+	$(call top_orfs,CHECK_DATABASE=$(TOP_RESULTS)/3_place.odb SIGNOFF_MODE=func \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_check_func)
+	$(call top_orfs,CHECK_DATABASE=$(TOP_RESULTS)/3_place.odb SIGNOFF_MODE=shift \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_check_shift)
+	$(OPENROAD) -python -exit $(PROJECT_ROOT)/scripts/check_floorplan_top.py \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/config.mk
+
+murrelet_pa-cts: murrelet_pa-plan
+	$(call top_orfs,cts)
+
+# ----------------------------------------------------------------------------
+# Bump plan and picture
+# ----------------------------------------------------------------------------
+
+murrelet_pa-bumps:
+	$(OPENROAD) -python -exit $(TOP_DIR)/bumps.py \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/bumps.toml
+
+# The picture is drawn fine enough to show the cells, then reduced to a
+# small file.
+murrelet_pa-image:
+	PLACED_DATABASE=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(TOP_BUILD)/murrelet_pa_placed_full.png \
+	  $(OPENROAD) -exit $(TOP_DIR)/save_image.tcl
+	convert $(TOP_BUILD)/murrelet_pa_placed_full.png -resize 1600x -colors 32 $(TOP_BUILD)/murrelet_pa_placed.png
+	test $$(stat -c %s $(TOP_BUILD)/murrelet_pa_placed.png) -lt 204800
+
+murrelet_pa-clean:
+	rm -rf $(addprefix $(TOP_BUILD)/,floorplan logs objects reports results floorplan.next bumps.toml murrelet_pa_placed.png murrelet_pa_placed_full.png)
