@@ -512,17 +512,27 @@ Tiles route signals on M1 to M6 with supply pins on M6. The top routes
 signals on M1 to M7, and M8 and M9 carry a power mesh that reaches the
 tiles' M6 pins through M7 straps.
 
-The first estimate of the sizes is below. It is derived again from each
-synthesis.
+The sizes below are derived from the first synthesis of each level (runs
+rows-32..48, tile-place-1 and top-place-1). The tile core is sized from its
+synthesized cell area (3,226 um2), the scan flip-flops (238 um2) and the taps
+(33 um2), grown by 16% for clock tree, hold buffers and repair and divided by
+the 52% utilization wanted after routing, which gives 7,801 um2. The die
+width is four tiles, three channels and 6 um at each edge for the link 3-4
+wires and the west pins, and the height is two thirds of the width.
 
 =================  ============================================
-Item               Estimate
+Item               Value
 =================  ============================================
-Tile cells         about 24,000, about 3,400 um2
-Tile core          about 86 x 87 um, 52% after routing
+Tile cells         25,000 after synthesis, 3,226 um2
+Tile core          88.344 x 88.29 um, 43.2% placed
+Tile die           90.504 x 90.45 um
 Channels           10 um
-Band               about 74 um tall
-Die                about 386 x 256 um
+Band               74 um tall
+Die                404.0 x 269.3 um with the tile's own die;
+                   387.6 x 258.4 um in run top-place-1, which
+                   used a provisional tile of 86.4 um
+Keep-out           277.6 to 302.6 um by 116.7 to 141.7 um in run
+                   top-place-1
 SRAM halo          2 um
 =================  ============================================
 
@@ -565,6 +575,11 @@ comes from SRAM ``rd_out``, which is valid 218 ps after the SRAM's clock (240
 ps with the 10% derate on its typical-only view), and gets an input delay of
 500 ps. ``fd_rdata``, ``acc_sum`` and ``acc_valid`` leave registers and get
 an output delay of 487.5 ps, so they leave within 450 ps of the clock pin.
+
+These budgets assume a tile clock insertion of about 150 ps. The first clock
+tree of the tile (run tile-grt-1) gave 248 to 271 ps, with which
+``sh_*_out`` leaves 472 ps after the clock pin. The split of the link's
+650 ps between the two tiles is therefore open.
 
 13 Power grid
 =============

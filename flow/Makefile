@@ -103,17 +103,23 @@ pa_tile-clean:
 
 # Views of the placed tile, for the top's synthesis and early checks before
 # the tile is routed. They go to a variant of their own, so the routed
-# tile's views are never overwritten.
+# tile's views are never overwritten. Each corner is written in a session
+# of its own, since with several loaded the fast view takes the slow
+# clock-to-output.
 EARLY_VIEWS := $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/placed
+
+placed_view = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pa_tile/config.mk \
+  WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=placed NUM_CORES=$(NUM_CORES) \
+  ABSTRACT_SOURCE=3_place CORNERS=$(1) TIMING_VIEWS=1 do-generate_abstract
 
 .PHONY: pa_tile-views-placed
 pa_tile-views-placed:
 	mkdir -p $(EARLY_VIEWS)
 	cp $(call results,pa_tile)/3_place.odb $(call results,pa_tile)/3_place.sdc $(EARLY_VIEWS)/
-	$(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pa_tile/config.mk \
-	  WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=placed NUM_CORES=$(NUM_CORES) \
-	  ABSTRACT_SOURCE=3_place do-generate_abstract
+	$(call placed_view,slow)
+	$(call placed_view,fast)
+	$(call placed_view,typical)
 
 # ----------------------------------------------------------------------------
 # murrelet_pa

@@ -2,8 +2,9 @@
 # ============================================================================
 # check_floorplan.py : placed design against floorplan and scan targets
 # ============================================================================
-#
-# openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE CONFIG
+
+# Runs inside OpenROAD for its odb module:
+#   openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE CONFIG
 
 import os
 import re

@@ -5,8 +5,12 @@
 include = "signoff/murrelet_pa.limits.toml"
 design  = "designs/murrelet_pa.json"
 
+# The tile's views; early runs point this at the placed tile's
+[vars]
+tile_views = "build/flow/pa_tile/results/asap7/pa_tile/base"
+
 [files]
-synth = "build/flow/murrelet_pa/results/asap7/murrelet_pa/base/1_synth.v"
+synth = "build/flow/murrelet_pa/results/asap7/murrelet_pa/base/1_2_yosys.v"
 odb   = "build/flow/murrelet_pa/results/asap7/murrelet_pa/base/6_final.odb"
 gds   = "build/flow/murrelet_pa/results/asap7/murrelet_pa/base/6_final.gds"
 
@@ -31,9 +35,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "pa_tile"
-lef  = "build/flow/pa_tile/results/asap7/pa_tile/base/pa_tile.lef"
+lef  = "$tile_views/pa_tile.lef"
 gds  = "build/flow/pa_tile/results/asap7/pa_tile/base/6_final.gds"
-lib  = { slow = "build/flow/pa_tile/results/asap7/pa_tile/base/pa_tile_slow.lib", fast = "build/flow/pa_tile/results/asap7/pa_tile/base/pa_tile_fast.lib" }
+lib  = { slow = "$tile_views/pa_tile_slow.lib", typical = "$tile_views/pa_tile_typical.lib", fast = "$tile_views/pa_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
