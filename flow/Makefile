@@ -101,25 +101,31 @@ pa_tile-image:
 pa_tile-clean:
 	rm -rf $(BUILD_ROOT)/pa_tile
 
-# Views of the placed tile, for the top's synthesis and early checks before
-# the tile is routed. They go to a variant of their own, so the routed
-# tile's views are never overwritten. Each corner is written in a session
-# of its own, since with several loaded the fast view takes the slow
+# Views of the tile before routing: from placement for the top's synthesis
+# and early checks, which judge constraints and not slack, and from the
+# clock tree for the top's placement. A placed view's clock path has no tree
+# (about 2 ns of unbuffered clock net at SS), so its delays are no guide. Each goes to a variant of its own, so the
+# routed tile's views are never overwritten, and each corner is written in a
+# session of its own, since with several loaded the fast view takes the slow
 # clock-to-output.
-EARLY_VIEWS := $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/placed
-
-placed_view = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
+early_view = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pa_tile/config.mk \
-  WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=placed NUM_CORES=$(NUM_CORES) \
-  ABSTRACT_SOURCE=3_place CORNERS=$(1) TIMING_VIEWS=1 do-generate_abstract
+  WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) \
+  ABSTRACT_SOURCE=$(2) CORNERS=$(3) TIMING_VIEWS=1 do-generate_abstract
 
-.PHONY: pa_tile-views-placed
+# $(call early_views,VARIANT,STAGE)
+early_views = mkdir -p $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1) && \
+  cp $(call results,pa_tile)/$(2).odb $(call results,pa_tile)/$(2).sdc $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/ && \
+  $(call early_view,$(1),$(2),slow) && \
+  $(call early_view,$(1),$(2),fast) && \
+  $(call early_view,$(1),$(2),typical)
+
+.PHONY: pa_tile-views-placed pa_tile-views-cts
 pa_tile-views-placed:
-	mkdir -p $(EARLY_VIEWS)
-	cp $(call results,pa_tile)/3_place.odb $(call results,pa_tile)/3_place.sdc $(EARLY_VIEWS)/
-	$(call placed_view,slow)
-	$(call placed_view,fast)
-	$(call placed_view,typical)
+	$(call early_views,placed,3_place)
+
+pa_tile-views-cts:
+	$(call early_views,cts,4_cts)
 
 # ----------------------------------------------------------------------------
 # murrelet_pa
