@@ -9,12 +9,13 @@ dot products of one- to eight-bit two's-complement operands and is built to
 close at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C, with full scan and clock
 gating.
 
-![placed top level, run top-place-1](runs/murrelet_pa_placed.png)
+![placed top level, run top-place-2](runs/murrelet_pa_placed.png)
 
 The design is **not signed off**. It is at the trial-netlist stage. The
 RTL, the reference model and the bench pass, with coverage and mutants, at
-both levels. Both levels are taken through placement, and the tile through
-its clock tree and global route. Detailed routing, GDS and the whole
+both levels. Both levels are taken through placement, the tile within its
+timing target and the top not yet, and the tile through its clock tree and
+global route. Detailed routing, GDS and the whole
 sign-off run have not been done, so the targets of timing after routing,
 power, IR drop, DRC and LVS are not measured yet.
 
@@ -33,7 +34,7 @@ abstract and on the typical-only SRAM model, so they are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (top) | `signoff --only mutants` |
 | Core clock, placed tile at SS, 5% OCV | 937.5 ps, WNS within about -47 ps | WNS +0.6 ps | tile-place-1 |
 | Core clock, tile after clock tree and global route | no negative slack | WNS -58.5 ps, hold -11.9 ps | tile-grt-1 |
-| Core clock, placed top at SS | WNS within about -47 ps | WNS 0.0 ps (estimate) | top-place-1 |
+| Core clock, placed top at SS | WNS within about -47 ps | WNS -242.9 ps on the tile's own views, ideal top clocks (estimate) | top-place-2 |
 | Tile port budget, clock pin to `sh_*_out` | at most 450 ps | 472 ps after the tree | tile-grt-1 |
 | Tile cells after synthesis | 48,000 | 25,000 | tile-place-1 |
 | Top cells after synthesis | 30,000 | 14,133 | top-place-1 |
@@ -50,6 +51,10 @@ abstract and on the typical-only SRAM model, so they are estimates.
   port budgets assume, so `sh_*_out` misses its 450 ps budget and `sh_*_in`
   misses setup and hold into columns 0 and 63 (doc/plan.rst, section 12.2).
 * Scan adds about 1,800 hold buffers in the tile.
+* The placed top misses by 242.9 ps on the tile's own views: the
+  functional mode still times `scan_en` and the scan hops between tiles,
+  and paths into the tiles carry the tiles' 219 ps insertion against ideal
+  top clocks (runs/top_place_2.rst).
 * The top's clock tree stage stops in hold repair (RSZ-0060), and its
   placement check in the shift mode counts endpoints behind clock gates as
   unconstrained (runs/top_place_1.rst).
