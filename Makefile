@@ -69,7 +69,7 @@ top:
 
 early: tile-place top-synth
 	$(SIGNOFF) run $(TILE) --early $(call RESULTS,pa_tile)/3_place.odb -j $(JOBS) --out build/signoff/ci/pa_tile.early
-	$(SIGNOFF) run $(TOP) --early $(call RESULTS,murrelet_pa)/1_synth.v -j $(JOBS) --out build/signoff/ci/murrelet_pa.early
+	$(SIGNOFF) run $(TOP) --early $(call RESULTS,murrelet_pa)/1_2_yosys.v -D tile_views=build/flow/pa_tile/results/asap7/pa_tile/placed -j $(JOBS) --out build/signoff/ci/murrelet_pa.early
 
 # ----------------------------------------------------------------------------
 # Landing checks
