@@ -96,7 +96,7 @@ tile's flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, macro legality, supplies, SLVT share,
 floorplan and scan targets), views of the placed tile, synthesis of the top,
 and `signoff run --early` on the placed tile and on the top's synthesized
-netlist. It takes about 45 minutes on 8 threads.
+netlist. It took 36 to 38 minutes on this 15-core machine from a clean copy.
 
 `make signoff` is meant to rebuild every level to GDS and run the whole
 sign-off; it has not been run yet.
