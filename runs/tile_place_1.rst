@@ -44,5 +44,10 @@ that the tile's port budgets assume. ``sh_*_out`` then leaves 472 ps after
 the clock pin against its 450 ps budget, and ``sh_*_in`` into columns 0 and
 63 misses setup by 38 ps and hold by 17 ps, because a minimum input delay of
 0 leaves no room for hold buffers. About 1,800 of the 1,829 hold buffers sit
-on scan hops and the rest on ``scan_en``. These are open; detailed routing
-was not run.
+on scan hops and the rest on ``scan_en``. These are open.
+
+Detailed routing was started on this database (``make -C flow
+pa_tile-final``, 8 threads, beside other runs). Its router violations after
+each iteration were 9,714, 2,471 and 2,232, and 1,286 at 70% of the fourth,
+when the session ended and stopped the run. Whether it converges was not
+seen.
