@@ -217,3 +217,57 @@ specification before the RTL was written.
      - The sum beat precedes the row beats; room for all five beats is
        reserved at issue and both writes can land in one cycle (plan 7.2).
      - ``test=review``: a word with ``red_end`` and ``r_dest`` = 2.
+
+3 Review of the shift-port budget change
+========================================
+
+The split of the shift link between the two tiles was changed after the
+tile's first clock tree (plan 12.2), and the change was reviewed in the same
+way, by arithmetic on the tile's global-route database (run tile-grt-1) read
+with the changed SDC at one corner per session. Its findings are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - Each port check subtracts the 28 ps setup uncertainty, so an output
+       delay of 437.5 ps held ``sh_west_out`` to 472 ps rather than 500 ps.
+       The measured 471.9 ps passed by 0.1 ps, and the first split's
+       450 ps had in fact been 422 ps (-49.9 ps, not -22 ps).
+     - high
+     - The shift ports' delays give the uncertainty back, so each check
+       holds exactly the stated budget, and the link counts the
+       uncertainty once at the top.
+     - Tile sign-off port budgets, and flat timing across the hierarchy
+       with the link paths reported.
+   * - 25
+     - One pre-tree insertion of 250 ps made placement 30 to 43 ps
+       optimistic on inputs, whose early SS insertion is 208 to 225 ps.
+     - low
+     - Inputs are credited 210 ps and outputs charged 270 ps before the
+       tree; hold figures before the tree are not read.
+     - Run tile-place-2, placed against post-tree slack.
+   * - 26
+     - The first hold pair (150 ps out, 120 ps in) left 38 ps for the top's
+       clock skew between neighbouring tiles after the uncertainty, of
+       which the unshared clock derate takes 11 to 20 ps. Two branches of
+       200 and 220 ps at SS broke it.
+     - medium
+     - Output hold floor raised to 180 ps (199 ps measured at FF), leaving
+       52 ps, and the tiles' clock-pin skew at the top limited to 30 ps at
+       FF.
+     - Own clock report at the top, and flat timing hold at FF.
+   * - 27
+     - The link arithmetic took 5% of 580 ps for the data derate; with the
+       new split it is 5% of 630 ps, so the link takes 859.5 ps and leaves
+       78 ps.
+     - low
+     - Figures corrected in plan 12.2.
+     - Plan 12.2.

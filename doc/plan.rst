@@ -560,26 +560,53 @@ total                                                   560
 12.2 Tile ports
 ---------------
 
-Tile port budgets count from the tile's clock pin. A shift across tiles
-replaces the adder with the tile boundary. Each tile has at most 450 ps from
-its clock pin to ``sh_*_out`` and a setup time of at most 200 ps at
-``sh_*_in``. With 130 ps for link 3-4, 28 ps of uncertainty, 29 ps of late
-data derate and 20 ps of derate on the clock paths that the two tiles do not
-share, the path takes 857 ps and leaves 80 ps of the 937.5 ps period.
+Tile port budgets count from the tile's clock pin, so the tile's own clock
+insertion counts against its outputs and in favour of its inputs. A shift
+across tiles replaces the adder with the tile boundary. The budgets of the
+shift ports are given below. Each excludes the clock uncertainty, which the
+link's budget counts once at the top, so the SDC gives the 28 ps of setup
+and 8 ps of hold uncertainty back at these ports.
 
-The instruction inputs ``ins_*`` are launched by the zone broadcast
-registers at edge 1 and captured by the tile input register at edge 2. They
-get an input delay of 450 ps from the clock pin, which leaves the band's
-launch, a wire of up to 120 um and the tile's input buffering. ``fd_wdata``
-comes from SRAM ``rd_out``, which is valid 218 ps after the SRAM's clock (240
-ps with the 10% derate on its typical-only view), and gets an input delay of
-500 ps. ``fd_rdata``, ``acc_sum`` and ``acc_valid`` leave registers and get
-an output delay of 487.5 ps, so they leave within 450 ps of the clock pin.
+==============  ===============================  ===============================
+Port            Setup side                       Hold side
+==============  ===============================  ===============================
+``sh_*_out``    leaves within 500 ps             holds for at least 180 ps
+``sh_*_in``     setup time at most 150 ps        hold time at most 120 ps
+==============  ===============================  ===============================
 
-These budgets assume a tile clock insertion of about 150 ps. The first clock
-tree of the tile (run tile-grt-1) gave 248 to 271 ps, with which
-``sh_*_out`` leaves 472 ps after the clock pin. The split of the link's
-650 ps between the two tiles is therefore open.
+With 130 ps for link 3-4, 28 ps of uncertainty, 31.5 ps of late data derate
+(5% of 630 ps) and 20 ps of derate on the clock paths that the two tiles do
+not share, the longest link takes 859.5 ps and leaves 78 ps of the 937.5 ps
+period. On the hold side, 60 ps separate the two figures. After the 8 ps of
+hold uncertainty, 52 ps remain for the skew between neighbouring tiles'
+clock pins and the derate on their unshared clock paths. The top's tree is
+held to 30 ps of skew between any two tiles' clock pins at FF, which leaves
+22 ps for that derate.
+
+The split follows the tile's clock tree. Its insertion at SS is 248 to 271
+ps late and 208 to 225 ps early, and 121 to 160 ps at FF (run tile-grt-1).
+The register-to-``sh_west_out`` path then takes 211 ps after the clock
+reaches the register, so the output leaves about 472 ps after the clock pin.
+The input's own path is short, and its setup time at the pin is negative
+before hold buffers. A hold floor of 180 ps at the output is met by the
+early FF insertion with clock-to-Q and the read multiplexer (about 199 ps).
+The first split, 450 ps out and 200 ps setup with no hold budget, assumed
+an insertion of 150 ps and left the input's minimum delay at 0, which put
+about 140 ps of hold buffers into the neighbour-select path.
+
+Until the tree is built, the flow credits the inputs with 210 ps and charges
+the outputs 270 ps, the early and late insertion at SS.
+
+The other tile ports keep their budgets. The instruction inputs ``ins_*``
+are launched by the zone broadcast registers at edge 1 and captured by the
+tile input register at edge 2. They get an input delay of 450 ps from the
+clock pin, which leaves the band's launch, a wire of up to 120 um and the
+tile's input buffering. ``fd_wdata`` comes from SRAM ``rd_out``, which is
+valid 218 ps after the SRAM's clock (240 ps with the 10% derate on its
+typical-only view), and gets an input delay of 500 ps. ``fd_rdata``,
+``acc_sum`` and ``acc_valid`` leave registers and get an output delay of
+487.5 ps, so they leave within 422 ps of the clock pin after the
+uncertainty.
 
 13 Power grid
 =============

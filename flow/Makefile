@@ -101,31 +101,39 @@ pa_tile-image:
 pa_tile-clean:
 	rm -rf $(BUILD_ROOT)/pa_tile
 
-# Views of the tile before routing: from placement for the top's synthesis
-# and early checks, which judge constraints and not slack, and from the
-# clock tree for the top's placement. A placed view's clock path has no tree
-# (about 2 ns of unbuffered clock net at SS), so its delays are no guide. Each goes to a variant of its own, so the
-# routed tile's views are never overwritten, and each corner is written in a
-# session of its own, since with several loaded the fast view takes the slow
-# clock-to-output.
-early_view = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
+# Timing views and abstract of the tile. Each corner is written in a session
+# of its own, since with several loaded the fast view takes the slow
+# clock-to-output. The model writer reads the stage's written SDC, so the
+# views get a copy without set_driving_cell, which it would otherwise count
+# into every arc. Each set goes to a variant of its own: views from
+# placement serve the top's synthesis and early checks, views from the tree
+# the top's placement, and views from the routed tile its sign-off. A placed
+# view has no tree (about 2 ns of unbuffered clock net at SS), so its delays
+# are no guide.
+view_corner = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pa_tile/config.mk \
   WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) \
-  ABSTRACT_SOURCE=$(2) CORNERS=$(3) TIMING_VIEWS=1 do-generate_abstract
+  ABSTRACT_SOURCE=$(2) CORNERS=$(3) do-generate_abstract
 
-# $(call early_views,VARIANT,STAGE)
-early_views = mkdir -p $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1) && \
-  cp $(call results,pa_tile)/$(2).odb $(call results,pa_tile)/$(2).sdc $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/ && \
-  $(call early_view,$(1),$(2),slow) && \
-  $(call early_view,$(1),$(2),fast) && \
-  $(call early_view,$(1),$(2),typical)
+# $(call tile_views,VARIANT,STAGE)
+tile_views = rm -rf $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1) && \
+  mkdir -p $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1) && \
+  cp $(call results,pa_tile)/$(2).odb $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/ && \
+  grep -v '^set_driving_cell' $(call results,pa_tile)/$(2).sdc > $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/$(2).sdc && \
+  if [ -f $(call results,pa_tile)/$(2).spef ]; then cp $(call results,pa_tile)/$(2).spef $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/; fi && \
+  $(call view_corner,$(1),$(2),slow) && \
+  $(call view_corner,$(1),$(2),fast) && \
+  $(call view_corner,$(1),$(2),typical)
 
-.PHONY: pa_tile-views-placed pa_tile-views-cts
+.PHONY: pa_tile-views-placed pa_tile-views-cts pa_tile-views
 pa_tile-views-placed:
-	$(call early_views,placed,3_place)
+	$(call tile_views,placed,3_place)
 
 pa_tile-views-cts:
-	$(call early_views,cts,4_cts)
+	$(call tile_views,cts,4_cts)
+
+pa_tile-views:
+	$(call tile_views,views,6_final)
 
 # ----------------------------------------------------------------------------
 # murrelet_pa

@@ -61,15 +61,22 @@ name     = "fd_wdata*"
 input_ns = [0.0, 0.5]
 against  = "pin"
 
-# neighbour tile's shift output: a setup time of 200 ps
+# neighbour tile's shift output: setup of 150 ps and hold of 120 ps, with
+# the clock uncertainty that the check subtracts given back
 [[timing.port]]
 name     = "sh_*_in"
-input_ns = [0.0, 0.7375]
+input_ns = [0.128, 0.7595]
 against  = "pin"
 
-# registered outputs and the shift output: out within 450 ps
+# shift output: out within 500 ps, held for 180 ps
 [[timing.port]]
-name      = ["fd_rdata*", "acc_*", "sh_*_out"]
+name      = "sh_*_out"
+output_ns = [-0.172, 0.4095]
+against   = "pin"
+
+# registered outputs: out within 450 ps
+[[timing.port]]
+name      = ["fd_rdata*", "acc_*"]
 output_ns = [0.0, 0.4875]
 against   = "pin"
 

@@ -92,3 +92,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # uncertainty and 6 ps for the top's flat timing, where hold inside a block
 # reads up to 6 ps worse than alone.
 export HOLD_SLACK_MARGIN = 8
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
