@@ -25,7 +25,7 @@ help:
 	@echo "make tile-place  pa_tile flow through global placement and its checks"
 	@echo "make early       signoff --early on the placed tile and the top netlist"
 	@echo "make tile top    each level's flow to GDS"
-	@echo "make signoff     every level from a clean checkout, then signoff"
+	@echo "make signoff     every level from a clean build to GDS, then signoff and the own checks"
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -81,9 +81,43 @@ ci: model-test xcheck function early
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: tile top
-	$(SIGNOFF) run $(TILE) -j $(JOBS)
-	$(SIGNOFF) run $(TOP) -j $(JOBS)
+TILE_VIEWS := build/flow/pa_tile/results/asap7/pa_tile/views
+TILE_ODB   := $(call RESULTS,pa_tile)/6_final.odb
+TOP_ODB    := $(call RESULTS,murrelet_pa)/6_final.odb
+OWN        := build/own
+
+# Every level from a clean build to GDS, then the command and the project's
+# own checks. make -k runs every check even after one fails, and then fails.
+signoff:
+	$(MAKE) clean
+	$(MAKE) signoff-build
+	$(MAKE) -k signoff-checks
+
+signoff-build:
+	$(MAKE) -C flow pa_tile-final
+	$(MAKE) -C flow pa_tile-views
+	$(MAKE) -C flow murrelet_pa-final PA_TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
+
+OWN_CHECKS := scan-tile scan-top xcheck-signoff
+.PHONY: signoff-build signoff-checks signoff-tile signoff-top $(OWN_CHECKS)
+
+signoff-checks: signoff-tile signoff-top $(OWN_CHECKS)
+
+signoff-tile:
+	$(SIGNOFF) run $(TILE) -j 8 --out build/signoff/pa_tile
+
+signoff-top:
+	$(SIGNOFF) run $(TOP) -j 8 --out build/signoff/murrelet_pa
+
+scan-tile:
+	$(PYTHON) scripts/scan_sim/run.py --level pa_tile --odb $(TILE_ODB) --out $(OWN)/scan_pa_tile
+
+scan-top:
+	$(PYTHON) scripts/scan_sim/run.py --level murrelet_pa --odb $(TOP_ODB) --tile-odb $(TILE_ODB) \
+	  --out $(OWN)/scan_murrelet_pa
+
+xcheck-signoff:
+	scripts/xcheck/run.sh --out $(OWN)/xcheck
 
 clean:
 	rm -rf build/flow build/signoff

@@ -5,9 +5,9 @@
 include = "signoff/murrelet_pa.limits.toml"
 design  = "designs/murrelet_pa.json"
 
-# The tile's views; early runs point this at the placed tile's
+# The routed tile's views; early runs point this at the placed tile's
 [vars]
-tile_views = "build/flow/pa_tile/results/asap7/pa_tile/base"
+tile_views = "build/flow/pa_tile/results/asap7/pa_tile/views"
 
 [files]
 synth = "build/flow/murrelet_pa/results/asap7/murrelet_pa/base/1_2_yosys.v"
