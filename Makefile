@@ -98,7 +98,8 @@ signoff-build:
 	$(MAKE) -C flow pa_tile-views
 	$(MAKE) -C flow murrelet_pa-final PA_TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
 
-OWN_CHECKS := scan-tile scan-top xcheck-signoff
+OWN_CHECKS := scan-tile scan-top xcheck-signoff flat-timing tile-utilization channel-width \
+              slvt-share clock-tile clock-top
 .PHONY: signoff-build signoff-checks signoff-tile signoff-top $(OWN_CHECKS)
 
 signoff-checks: signoff-tile signoff-top $(OWN_CHECKS)
@@ -118,6 +119,35 @@ scan-top:
 
 xcheck-signoff:
 	scripts/xcheck/run.sh --out $(OWN)/xcheck
+
+# Timing across the hierarchy and clock reports read the netlists and
+# parasitics that sign-off extracted from each level's final layout.
+SO_TILE := build/signoff/pa_tile
+SO_TOP  := build/signoff/murrelet_pa
+
+flat-timing:
+	$(PYTHON) scripts/signoff_checks/flat_timing.py \
+	  --top-netlist $(SO_TOP)/layout/final.v --tile-netlist $(SO_TILE)/layout/final.v \
+	  --top-spef-ss $(SO_TOP)/parasitics/SS.spef --top-spef-ff $(SO_TOP)/parasitics/FF.spef \
+	  --tile-spef-ss $(SO_TILE)/parasitics/SS.spef --tile-spef-ff $(SO_TILE)/parasitics/FF.spef
+
+tile-utilization:
+	openroad -python -exit scripts/signoff_checks/tile_utilization.py $(TILE_ODB)
+
+channel-width:
+	openroad -python -exit scripts/signoff_checks/channel_width.py $(TOP_ODB)
+
+slvt-share:
+	openroad -python -exit scripts/signoff_checks/slvt_share.py $(TILE_ODB) $(TOP_ODB)
+
+clock-tile:
+	$(PYTHON) scripts/signoff_checks/clock_report.py --level pa_tile --netlist $(SO_TILE)/layout/final.v \
+	  --spef-ss $(SO_TILE)/parasitics/SS.spef --spef-ff $(SO_TILE)/parasitics/FF.spef
+
+clock-top:
+	$(PYTHON) scripts/signoff_checks/clock_report.py --level murrelet_pa --netlist $(SO_TOP)/layout/final.v \
+	  --spef-ss $(SO_TOP)/parasitics/SS.spef --spef-ff $(SO_TOP)/parasitics/FF.spef \
+	  --tile-liberty-ss $(TILE_VIEWS)/pa_tile_slow.lib --tile-liberty-ff $(TILE_VIEWS)/pa_tile_fast.lib
 
 clean:
 	rm -rf build/flow build/signoff
