@@ -52,6 +52,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ----------------------------------------------------------------------------
+# Case analysis
+# ----------------------------------------------------------------------------
+
+# Sign-off holds scan_en per mode. The flow leaves it free, so the scan hops
+# get hold repair at the functional clock.
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+  if {$mode eq "shift"} {
+    # shift mode: every scan flip-flop and clock gate in test
+    set_case_analysis 1 [get_ports scan_en]
+  } else {
+    # func mode: scan disabled
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
 

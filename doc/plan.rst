@@ -536,6 +536,33 @@ Keep-out           277.6 to 302.6 um by 116.7 to 141.7 um in run
 SRAM halo          2 um
 =================  ============================================
 
+11.1 Outline at RTL freeze
+--------------------------
+
+The RTL is frozen at the state that was routed in run tile-route-2. Later
+RTL changes need a reason from a report, a review or a failing test.
+
+The outline is set by the routed tile. Its cells take 3,680 um2 after
+routing, so a core of 7,077 um2 holds them at 52%. The core is 1,557 sites
+by 312 rows (84.078 x 84.24 um, 51.96%), and the die adds 1.08 um on every
+side for pin access. The top's width is four tile dies, three channels and
+6 um at each edge, and its height is two thirds of the width, as derived by
+the top's floorplan script from that tile. The outline is given below.
+
+=================  ================================================
+Item               Value
+=================  ================================================
+Tile core          84.078 x 84.24 um, 7,082.7 um2
+Tile die           86.238 x 86.40 um, 7,451.0 um2
+Die                386.952 x 257.968 um, 99,821.2 um2 (3:2)
+Band               91.984 to 165.984 um, 74 um tall
+Keep-out           centre at 277.118 by 116.484 um, 25 x 25 um
+=================  ================================================
+
+The routed tile of run tile-route-2 still has the first core (88.344 x
+88.29 um, 47.2% routed), and the top of run top-route-1 its 404.016 x
+269.344 um die. Both move to this outline in the next implementation run.
+
 12 Timing budgets
 =================
 

@@ -931,6 +931,7 @@ module murrelet_pa (
   logic [5:0] echo_enables;
   logic [6:0] echo_controls;
   logic       reset_seen;
+  logic [3:0] reset_cycles;
 
   // A copy of the issue register one edge later must equal what every tile
   // samples at edge 2. Each zone must use its SRAM ports in the cycles that
@@ -941,9 +942,22 @@ module murrelet_pa (
     echo_controls <= {ir_alu, ir_cin, ir_state};
   end
 
-  // Flip-flops start at random, so the checks wait for a first reset.
+  // Flip-flops start at random, and so can the reset tree's first outputs.
+  // The checks arm only after eight cycles of core reset in a row, and their
+  // own gate starts cleared.
+  initial reset_seen = 1'b0;
+  initial reset_cycles = 4'd0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (!core_rst) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_cycles == 4'd8) begin
       reset_seen <= 1'b1;
     end
   end
