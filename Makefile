@@ -82,7 +82,7 @@ ci: model-test xcheck function early
 # ----------------------------------------------------------------------------
 
 TILE_VIEWS := build/flow/pa_tile/results/asap7/pa_tile/views
-TILE_ODB   := $(call RESULTS,pa_tile)/6_final.odb
+TILE_ODB   := build/flow/pa_tile/results/asap7/pa_tile/eco/6_final.odb
 TOP_ODB    := $(call RESULTS,murrelet_pa)/6_final.odb
 OWN        := build/own
 
@@ -95,6 +95,7 @@ signoff:
 
 signoff-build:
 	$(MAKE) -C flow pa_tile-final
+	$(MAKE) -C flow pa_tile-eco
 	$(MAKE) -C flow pa_tile-views
 	$(MAKE) -C flow murrelet_pa-final PA_TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
 

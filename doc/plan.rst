@@ -642,3 +642,11 @@ The IR-drop limit of 3% is shared as 0.5% in the tile and 2.5% at the top.
 Each rail is fed only at its bumps, on a pitch of at most 50 um per rail,
 given to sign-off as pad areas on the M9 straps. Each SRAM is counted at
 3 mW.
+
+The bump plan gives each rail its own square lattice of 9 by 6 bumps at a
+pitch of 44.891 um, and the two lattices are offset by half a pitch, so VDD
+and VSS bumps alternate. A bump is a 16 um pad on the M9 straps of its rail.
+Sign-off takes it as source points every 4 um along each strap under the
+pad. The points are written by ``flow/murrelet_pa/bumps.py`` from the placed
+top into ``signoff/murrelet_pa.bumps.toml``, which the top's sign-off
+configuration includes.

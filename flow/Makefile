@@ -94,6 +94,22 @@ pa_tile-route: pa_tile-synth
 pa_tile-final: pa_tile-synth
 	$(call orfs,pa_tile,finish,$(pa_tile_CELLS))
 
+# Setup repair on the routed tile, in the variant eco: cells on failing paths
+# are sized in place and their nets rerouted, then the final report and GDS
+# are made again from the result.
+pa_tile_eco = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pa_tile/config.mk \
+  WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(strip $(DONT_USE_CELLS) $(pa_tile_CELLS))' $(1)
+
+.PHONY: pa_tile-eco
+pa_tile-eco:
+	rm -rf $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/eco
+	$(call pa_tile_eco,ECO_DATABASE=$(call results,pa_tile)/6_final.odb \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pa_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco)
+	test -f $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/eco/6_1_fill.odb
+	$(call pa_tile_eco,do-6_report do-gds)
+
 pa_tile-image:
 	CHECK_DATABASE=$(call results,pa_tile)/3_place.odb IMAGE_FILE=$(BUILD_ROOT)/pa_tile/pa_tile_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit $(PROJECT_ROOT)/flow/common/save_image.tcl
@@ -115,12 +131,13 @@ view_corner = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HO
   WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) \
   ABSTRACT_SOURCE=$(2) CORNERS=$(3) do-generate_abstract
 
-# $(call tile_views,VARIANT,STAGE)
+# $(call tile_views,VARIANT,STAGE[,SOURCE VARIANT])
+tile_source = $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(or $(1),base)
 tile_views = rm -rf $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1) && \
   mkdir -p $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1) && \
-  cp $(call results,pa_tile)/$(2).odb $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/ && \
-  grep -v '^set_driving_cell' $(call results,pa_tile)/$(2).sdc > $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/$(2).sdc && \
-  if [ -f $(call results,pa_tile)/$(2).spef ]; then cp $(call results,pa_tile)/$(2).spef $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/; fi && \
+  cp $(call tile_source,$(3))/$(2).odb $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/ && \
+  grep -v '^set_driving_cell' $(call tile_source,$(3))/$(2).sdc > $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/$(2).sdc && \
+  if [ -f $(call tile_source,$(3))/$(2).spef ]; then cp $(call tile_source,$(3))/$(2).spef $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/; fi && \
   $(call view_corner,$(1),$(2),slow) && \
   $(call view_corner,$(1),$(2),fast) && \
   $(call view_corner,$(1),$(2),typical)
@@ -132,8 +149,9 @@ pa_tile-views-placed:
 pa_tile-views-cts:
 	$(call tile_views,cts,4_cts)
 
+# Sign-off views come from the tile after its ECO.
 pa_tile-views:
-	$(call tile_views,views,6_final)
+	$(call tile_views,views,6_final,eco)
 
 # ----------------------------------------------------------------------------
 # murrelet_pa

@@ -2,7 +2,7 @@
 # murrelet_pa.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/murrelet_pa.limits.toml"
+include = ["signoff/murrelet_pa.limits.toml", "signoff/murrelet_pa.bumps.toml"]
 design  = "designs/murrelet_pa.json"
 
 # The routed tile's views; early runs point this at the placed tile's
@@ -36,7 +36,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "pa_tile"
 lef  = "$tile_views/pa_tile.lef"
-gds  = "build/flow/pa_tile/results/asap7/pa_tile/base/6_final.gds"
+gds  = "build/flow/pa_tile/results/asap7/pa_tile/eco/6_final.gds"
 lib  = { slow = "$tile_views/pa_tile_slow.lib", typical = "$tile_views/pa_tile_typical.lib", fast = "$tile_views/pa_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------

@@ -7,8 +7,8 @@ design  = "designs/pa_tile.json"
 
 [files]
 synth = "build/flow/pa_tile/results/asap7/pa_tile/base/1_2_yosys.v"
-odb   = "build/flow/pa_tile/results/asap7/pa_tile/base/6_final.odb"
-gds   = "build/flow/pa_tile/results/asap7/pa_tile/base/6_final.gds"
+odb   = "build/flow/pa_tile/results/asap7/pa_tile/eco/6_final.odb"
+gds   = "build/flow/pa_tile/results/asap7/pa_tile/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
