@@ -94,9 +94,9 @@ pa_tile-route: pa_tile-synth
 pa_tile-final: pa_tile-synth
 	$(call orfs,pa_tile,finish,$(pa_tile_CELLS))
 
-# Setup repair on the routed tile, in the variant eco: cells on failing paths
-# are sized in place and their nets rerouted, then the final report and GDS
-# are made again from the result.
+# Setup repair on the routed tile, in the variant eco: RVT cells on failing
+# paths take their LVT twins, which changes no wire, and the final report
+# and GDS are made again with the flow's own SDC.
 pa_tile_eco = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pa_tile/config.mk \
   WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
@@ -106,8 +106,10 @@ pa_tile_eco = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HO
 pa_tile-eco:
 	rm -rf $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/eco
 	$(call pa_tile_eco,ECO_DATABASE=$(call results,pa_tile)/6_final.odb \
+	  ECO_PARASITICS=$(call results,pa_tile)/6_final.spef \
 	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pa_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco)
-	test -f $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/eco/6_1_fill.odb
+	cp $(call results,pa_tile)/6_final.sdc $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/eco/6_1_fill.sdc
+	cp $(call results,pa_tile)/6_final.sdc $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/eco/6_final.sdc
 	$(call pa_tile_eco,do-6_report do-gds)
 
 pa_tile-image:
@@ -137,7 +139,9 @@ tile_views = rm -rf $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1) && \
   mkdir -p $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1) && \
   cp $(call tile_source,$(3))/$(2).odb $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/ && \
   grep -v '^set_driving_cell' $(call tile_source,$(3))/$(2).sdc > $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/$(2).sdc && \
-  if [ -f $(call tile_source,$(3))/$(2).spef ]; then cp $(call tile_source,$(3))/$(2).spef $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/; fi && \
+  for extra in spef gds; do \
+    if [ -f $(call tile_source,$(3))/$(2).$$extra ]; then cp $(call tile_source,$(3))/$(2).$$extra $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/; fi; \
+  done && \
   $(call view_corner,$(1),$(2),slow) && \
   $(call view_corner,$(1),$(2),fast) && \
   $(call view_corner,$(1),$(2),typical)

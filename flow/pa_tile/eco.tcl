@@ -1,15 +1,16 @@
 # ============================================================================
-# eco.tcl : setup repair on the routed tile
+# eco.tcl : threshold swap on the routed tile's failing paths
 # ============================================================================
 
 # Run by make through the flow's 'run' target in the variant eco. Reads the
-# base variant's 6_final.odb, sizes cells on paths that miss setup with
-# extracted parasitics, and reroutes only the nets of the changed cells.
-# Cells are sized in place and no cell is added, so hold buffers stay.
+# base variant's 6_final.odb with its extracted parasitics and the functional
+# mode as sign-off times it, and moves RVT cells on paths that miss setup to
+# their LVT twins. The twins share footprint and pins, so no wire changes
+# and only the GDS is made again. Hold buffers are left alone.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {ECO_DATABASE CONSTRAINTS_FILE} {
+foreach name {ECO_DATABASE ECO_PARASITICS CONSTRAINTS_FILE} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     utl::error FLW 940 "eco: $name is not set or not readable"
   }
@@ -22,82 +23,74 @@ foreach name {ECO_DATABASE CONSTRAINTS_FILE} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DATABASE)
 set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
 read_sdc $::env(CONSTRAINTS_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-proc eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
-  report_tns
-  report_wns
-  report_worst_slack -max
-  report_worst_slack -min
-}
+# Parasitics come from the routed tile's own extraction. Extracting here
+# would drop the router's patches from the database that is written.
+read_spef $::env(ECO_PARASITICS)
 
-eco_extract eco_before
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
 
 # ----------------------------------------------------------------------------
-# Sizing
+# Threshold swap
 # ----------------------------------------------------------------------------
 
+set db [ord::get_db]
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set swapped [dict create]
 
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-remove_fillers
-global_route -start_incremental
-
-repair_timing -setup -setup_margin 4 -sequence "sizeup" -skip_buffer_removal \
-  -skip_gate_cloning -skip_buffering -verbose
-
-detailed_placement
-check_placement -verbose
-
-# Every net of a cell that changed or moved loses its wires
-set changed 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    utl::error FLW 941 "eco: $name was added, and this stage adds no cell"
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 \
+               -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    break
   }
-  if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  set changes 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 943 "eco: no instance for [get_full_name $pin] in the database"
+      }
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $swapped $name] || [string match hold* $name]} {
+        continue
+      }
+      if {![regexp {^(.*)_ASAP7_75t_R$} $master -> stem]} {
+        continue
+      }
+      set twin [$db findMaster ${stem}_ASAP7_75t_L]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      dict set swapped $name "$master -> [$twin getName]"
+      incr changes
     }
   }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  utl::info FLW 942 "eco: round $round, [llength $paths] failing endpoints, $changes cells swapped"
+  if {$changes == 0} {
+    break
   }
 }
-utl::info FLW 942 "eco: $changed cells changed or moved, [dict size $nets] nets rerouted"
 
-global_route -end_incremental
+dict for {name change} $swapped {
+  puts "eco: $name $change"
+}
 
-# ----------------------------------------------------------------------------
-# Routing and fill
-# ----------------------------------------------------------------------------
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-eco_extract eco_after
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
