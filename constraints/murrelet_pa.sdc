@@ -178,3 +178,27 @@ set_input_delay  {*}$core_reference -max $scan_delay $scan_inputs
 set_input_delay  {*}$core_reference -min 0           $scan_inputs
 set_output_delay {*}$core_reference -max $scan_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0           [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Scan paths in the flow
+# ----------------------------------------------------------------------------
+
+# The flow reads this file with no mode and leaves scan_en free, so that the
+# shift paths keep their hold checks and get hold repair. Their setup matters
+# only in shift mode at 10 ns, which sign-off times, and sign-off's func mode
+# removes the same paths by holding scan_en at 0. The flow therefore drops
+# only their setup at the functional period.
+if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]} {
+  # scan_en is static in func and settles over whole 10 ns periods in shift
+  set_false_path -setup -from [get_ports scan_en]
+
+  # a tile samples scan_in only while scan_en is high, in shift at 10 ns
+  set_false_path -setup -to [get_pins u_tile_*/scan_in*]
+
+  # Flip-flops have SI pins only after the flow's scan swap.
+  set flop_scan_inputs [get_pins -quiet */SI]
+  if {[llength $flop_scan_inputs] > 0} {
+    # a flip-flop samples SI only while scan_en is high, in shift at 10 ns
+    set_false_path -setup -to $flop_scan_inputs
+  }
+}

@@ -31,10 +31,17 @@ PA_TILE_FAST_LIB ?= $(PA_TILE_VIEWS)/pa_tile_fast.lib
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-export PA_TILE_LEF
+export PA_TILE_LEF PA_TILE_SLOW_LIB
 export ADDITIONAL_LEFS  = $(SRAM_LEF) $(PA_TILE_LEF)
 export ADDITIONAL_LIBS  = $(SRAM_LIB) $(PA_TILE_SLOW_LIB)
 export SYNTH_BLACKBOXES = pa_tile
+
+# The routed tile leaves its GDS beside its views. Views from an earlier
+# stage have none, and the tile then stays an empty cell in the GDS, as the
+# fakeram does on this kit.
+PA_TILE_GDS := $(wildcard $(PA_TILE_VIEWS)/6_final.gds)
+export ADDITIONAL_GDS  = $(PA_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(PA_TILE_GDS),,|pa_tile)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -68,7 +75,7 @@ include $(FLOORPLAN_DIR)/floorplan.mk
 
 export FLOORPLAN_PLAN     = $(FLOORPLAN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(TOP_FLOW_DIR)/footprint.tcl
-export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_after.tcl
 export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
 
 export MACRO_ROWS_HALO_X  = 2
@@ -88,13 +95,19 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree builder counts the tiles' clock pins with the insertion that
-# their Liberty gives. Port budgets follow the tree, so timing is repaired
-# once the SDC is read again on the built tree.
+# The tree builder builds the band's register tree alone, and the tiles
+# and SRAMs get spines balanced against it afterwards. Port budgets follow
+# the tree, so timing is repaired once the SDC is read again on the built
+# tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_before.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_after.tcl
-export HOLD_SLACK_MARGIN      = 15
+
+# A scan hop between two flip-flops on one leaf holds by 5 to 15 ps at FF
+# (29 ps of clock to QN against 5.5 ps of hold and 8 ps of uncertainty), so
+# a margin of 15 ps buffered some 450 such hops. 5 ps still covers the
+# change from estimated to routed parasitics on these short nets.
+export HOLD_SLACK_MARGIN      = 5
 
 # ----------------------------------------------------------------------------
 # Final report

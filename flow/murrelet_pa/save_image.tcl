@@ -1,19 +1,19 @@
 # ============================================================================
-# save_image.tcl : picture of the placed top
+# save_image.tcl : picture of the placed or routed top
 # ============================================================================
 
-foreach name {PLACED_DATABASE IMAGE_FILE} {
+foreach name {IMAGE_DATABASE IMAGE_FILE IMAGE_HIDDEN_LAYERS} {
   if {![info exists ::env($name)]} {
     utl::error FLW 990 "save_image: $name is not set"
   }
 }
-read_db $::env(PLACED_DATABASE)
+read_db $::env(IMAGE_DATABASE)
 
-# Cells, macros, blockages and the M5 straps; the rails and the mesh would
-# hide the cells. The picture is drawn without a display.
+# Layers that would hide the cells or wires are left out. The picture is
+# drawn without a display.
 set ::env(QT_QPA_PLATFORM) offscreen
 set options {}
-foreach layer {M1 M2 M3 M4 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $::env(IMAGE_HIDDEN_LAYERS) {
   lappend options -display_option [list "Layers/$layer" false]
 }
 save_image -resolution 0.12 {*}$options $::env(IMAGE_FILE)

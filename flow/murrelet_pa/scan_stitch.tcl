@@ -57,6 +57,27 @@ proc stitch_clock_root {net} {
   return ""
 }
 
+# The clock gate behind a clock pin, through buffers, or "" for a free
+# register
+proc stitch_clock_gate {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [stitch_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # A first synchronizer stage: its D comes from a port or from the other clock.
 proc stitch_first_stage {inst domain} {
   set net [[$inst findITerm D] getNet]
@@ -199,7 +220,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 974 "scan_stitch: no clock port behind [$inst getName]"
   }
   lassign [stitch_centre $inst] x y
-  lappend flops [list $inst $x $y $domain [stitch_first_stage $inst $domain]]
+  set gate [stitch_clock_gate [[$inst findITerm CLK] getNet]]
+  lappend flops [list $inst $x $y $domain [stitch_first_stage $inst $domain] $gate]
 }
 set flop_count [llength $flops]
 if {$flop_count < 2 * $chains} {
@@ -259,13 +281,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set near_net [$tile_term getNet]
   set head [expr {[$port getIoType] eq "INPUT"}]
 
-  # Stripe, core flops first, each group walked away from the port when the
-  # chain starts at it and towards the port when it ends there
+  # Stripe, core flops first. Within a clock the free flops come first and
+  # then the flops of each clock gate, so that a hop between two branches of
+  # the tree, which needs hold repair, happens once per gate and not at
+  # every other flop. Each run is walked away from the port when the chain
+  # starts at it and towards the port when it ends there, and the gates are
+  # taken in the same order by their mean position.
   set stripe [lindex $stripes $chain]
   set order [expr {$head ? "-increasing" : "-decreasing"}]
   set groups {}
   foreach domain {core_clk fabric_clk} {
-    set group [lsort -integer $order -index 1 [lsearch -all -inline -index 3 $stripe $domain]]
+    set members [lsearch -all -inline -index 3 $stripe $domain]
+    set runs {}
+    foreach gate [lsort -unique [lmap entry $members {lindex $entry 5}]] {
+      set run [lsort -integer $order -index 1 [lsearch -all -inline -exact -index 5 $members $gate]]
+      set sum 0
+      foreach entry $run {
+        incr sum [lindex $entry 1]
+      }
+      lappend runs [list [expr {$gate eq "" ? ($head ? -1e12 : 1e12) : double($sum) / [llength $run]}] $run]
+    }
+    set group {}
+    foreach run [lsort -real $order -index 0 $runs] {
+      lappend group {*}[lindex $run 1]
+    }
     if {[llength $group] > 0} {
       lappend groups $group
     }

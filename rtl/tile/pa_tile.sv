@@ -374,6 +374,7 @@ module pa_tile #(
   logic [5:0]         check_row_w_decode;
   logic [RF_ROWS-1:0] expected_write;
   logic               reset_seen;
+  logic [3:0]         reset_cycles;
 
   always_ff @(posedge core_clk) begin
     check_row_d_input  <= ins_row_d;
@@ -403,9 +404,22 @@ module pa_tile #(
     end
   end
 
-  // Flip-flops start at random, so the check waits for a first reset.
+  // Flip-flops start at random, and so can the reset input's first cycles.
+  // The check arms only after eight cycles of reset in a row, and its own
+  // gate starts cleared.
+  initial reset_seen = 1'b0;
+  initial reset_cycles = 4'd0;
+
   always_ff @(posedge core_clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_cycles == 4'd8) begin
       reset_seen <= 1'b1;
     end
   end

@@ -9,56 +9,61 @@ dot products of one- to eight-bit two's-complement operands and is built to
 close at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C, with full scan and clock
 gating.
 
-![placed top level, run top-place-2](runs/murrelet_pa_placed.png)
+![routed top level, run top-route-1](runs/murrelet_pa_routed.png)
 
-The design is **not signed off**. It is at the trial-netlist stage. The
-RTL, the reference model and the bench pass, with coverage and mutants, at
-both levels. Both levels are taken through placement, the tile within its
-timing target and the top not yet, and the tile through its clock tree and
-global route. Detailed routing, GDS and the whole
-sign-off run have not been done, so the targets of timing after routing,
-power, IR drop, DRC and LVS are not measured yet.
+The design is **not signed off**. The tile `pa_tile` is: its whole sign-off
+run on the routed tile after its ECO (run tile-eco-1) gives `SIGNOFF PASS`.
+The top `murrelet_pa` is routed to GDS on the signed-off tile's views (run
+top-route-1), and its first whole sign-off run fails on setup and hold,
+slew, structure and crossing entries and other items listed in
+`signoff/pending`. The RTL is frozen (doc/plan.rst, section 11.1), and the
+outline that puts the routed tile at 52% is stated there. Both layouts still
+have the first outline, so the tile's routed utilization is 47.2%.
 
 ## Targets and results
 
 The table gives each target against the latest measurement, with the run
-that made it (`runs/README.md` lists the runs, all from commit a85697e's
-flow settings unless noted). Figures of the top rest on a provisional tile
-abstract and on the typical-only SRAM model, so they are estimates.
+that made it (`runs/README.md` lists the runs, `runs/signoff_1.rst` the
+sign-off runs). Tile figures are from commit 9082e81 and top figures from
+the commit that adds `runs/signoff_1.rst`. Figures of the top rest on the
+typical-only SRAM model, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, INT8 dot product of 64 terms per tile | at most 80 cycles | 72 cycles | `signoff --only bench`, run `test=workload` |
-| Bench runs on RTL | all pass | 12 of 12 at both levels | `signoff --only bench` |
-| Coverage, lines and branches | 90% | 100% and 99.4% (top) | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (top) | `signoff --only mutants` |
-| Core clock, placed tile at SS, 5% OCV | 937.5 ps, WNS within about -47 ps | WNS +0.6 ps | tile-place-1 |
-| Core clock, tile after clock tree and global route | no negative slack | WNS -58.5 ps, hold -11.9 ps | tile-grt-1 |
-| Core clock, placed top at SS | WNS within about -47 ps | WNS -242.9 ps on the tile's own views, ideal top clocks (estimate) | top-place-2 |
-| Tile port budget, clock pin to `sh_*_out` | at most 450 ps | 472 ps after the tree | tile-grt-1 |
-| Tile cells after synthesis | 48,000 | 25,000 | tile-place-1 |
-| Top cells after synthesis | 30,000 | 14,133 | top-place-1 |
-| Tile utilization | 52% after routing | 43.2% placed, 47.3% at global route | tile-grt-1 |
-| SLVT share | at most 25% of cells | tile 1.0% | tile-grt-1 |
-| Channels between tiles | at most 10 um | 9.94 to 9.98 um | top-place-1 |
-| Static IR drop, tile / top | 0.5% / 2.5% | not run | |
-| Setup and hold at SS and FF, both modes, routed | no negative slack | not run | |
-| DRC and LVS | clean | not run | |
+| Throughput, INT8 dot product of 64 terms per tile | at most 80 cycles | 72 cycles | sign-off bench, run `test=workload` |
+| Bench runs on RTL and on both netlists | all pass | 12 of 12 on RTL at both levels; gate-level 24 of 24 (tile) | tile-eco-1 |
+| Coverage, lines and branches | 90% | 100% and 100% (tile run), 100% and 99.4% (top) | tile-eco-1 |
+| Mutants caught | 85% and 70% | 100% and 100% | tile-eco-1 |
+| Core clock at SS, 5% OCV, tile | no negative slack | setup +16.3 ps, hold +3.7 ps | tile-eco-1 |
+| Core clock at SS, 5% OCV, top | no negative slack | see `runs/signoff_1.rst` (estimate) | top-route-1 |
+| Tile port budget, clock pin to `sh_*_out` | at most 500 ps (plan 12.2) | met in sign-off's port timing | tile-eco-1 |
+| Tile cells after synthesis | 48,000 | 25,000 | tile-route-2 |
+| Tile utilization after routing | 52% | 47.2% (first outline) | tile-eco-1, own check fails |
+| SLVT share | at most 25% of cells | tile 0.95%, top 7.24% | own check |
+| Channels between tiles | at most 10 um | 9.96 um | own check, top-route-1 |
+| Static IR drop, tile | 0.5% | 0.41% | tile-eco-1 |
+| Tile power at TT, workload | - | 4.28 mW | tile-eco-1 |
+| DRC and LVS, tile | clean | clean | tile-eco-1 |
+| Scan shift through every chain | all chains | 8 of 8 (tile), 16 of 16 (top) | own check |
+| Skew between tiles' clock pins at FF | at most 30 ps (plan 12.2) | 34.5 ps | own check, top-route-1 |
 
 ## Open items
 
-* The tile's clock insertion is 248 to 271 ps, against the 150 ps that its
-  port budgets assume, so `sh_*_out` misses its 450 ps budget and `sh_*_in`
-  misses setup and hold into columns 0 and 63 (doc/plan.rst, section 12.2).
-* Scan adds about 1,800 hold buffers in the tile.
-* The placed top misses by 242.9 ps on the tile's own views: the
-  functional mode still times `scan_en` and the scan hops between tiles,
-  and paths into the tiles carry the tiles' 219 ps insertion against ideal
-  top clocks (runs/top_place_2.rst).
-* The top's clock tree stage stops in hold repair (RSZ-0060), and its
-  placement check in the shift mode counts endpoints behind clock gates as
-  unconstrained (runs/top_place_1.rst).
-* No detailed route, GDS, sign-off run or flat timing has been done.
+Every failing item of the top's sign-off run and of the project's own
+checks stands in `signoff/pending` with its figure and cause. The main ones:
+
+* The top misses setup at SS and hold at FF on a few paths (the SRAM write
+  data, the load skid buffer, scan hops between the band and the tiles in
+  the functional mode), and 30 pins exceed the slew limit at SS.
+* The top's configuration lacks entries for its lockup latches, its
+  constant and unread AHB bits, and its clock-domain crossings.
+* The routed tile is at 47.2%, not 52%. Plan 11.1 gives the outline for
+  52% (tile die 86.238 x 86.40 um, top die 386.952 x 257.968 um); neither
+  level has been built on it yet.
+* About 1,800 hold buffers sit on the tile's scan hops, and the tile's reset
+  and instruction inputs keep a minimum input delay of 0.
+* `make signoff` has been run only stage by stage in one build, not as one
+  command from a clean checkout.
 
 ## Layout of the repository
 
@@ -98,5 +103,10 @@ floorplan and scan targets), views of the placed tile, synthesis of the top,
 and `signoff run --early` on the placed tile and on the top's synthesized
 netlist. It took 36 to 38 minutes on this 15-core machine from a clean copy.
 
-`make signoff` is meant to rebuild every level to GDS and run the whole
-sign-off; it has not been run yet.
+`make signoff` cleans the build, takes both levels to GDS (the tile with
+its ECO stage and its views, then the top on them), and runs `signoff` on
+both levels and the project's own checks: scan shift simulation through
+every chain, the four-state simulation, flat timing across the hierarchy,
+routed tile utilization, channel width, SLVT share and clock reports. Its
+stages have been run one by one in one build (runs/signoff_1.rst), not yet
+as one command.

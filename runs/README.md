@@ -14,6 +14,16 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | top-place-1 | murrelet_pa | detailed placement, repaired | 0.0 (estimate) | 0 | +9.7, ideal clocks | - | - | 34,634 with macros | 14,133 after synthesis | top_place_1.rst |
 | top-cts-1 | murrelet_pa | clock tree, stopped | - | - | -78 | - | - | - | - | top_place_1.rst |
 | top-place-2 | murrelet_pa | detailed placement, repaired, tile views from its tree | -242.9 | -5,974 | - | - | - | - | - | top_place_2.rst |
+| tile-route-2 | pa_tile | GDS, budgets split again, M2 and M3 offered less | 0.0 at global route, -6.5 flow's finish | 0 / -11.2 | -3.9 flow's finish | 0 | 0 router violations | 3,680 (47.2%) | 26,310 | tile_route_2.rst |
+| tile-eco-1 | pa_tile | ECO by threshold swap, whole sign-off run: SIGNOFF PASS | +16.3 | 0 | +3.7 | 0 | 0 | 3,646 (47.2%) | 26,310 | tile_route_2.rst |
+| top-place-3 | murrelet_pa | detailed placement, repaired; scan exceptions in the flow, checks pass in both modes | +0.8 (-50.6 before repair) | 0 | -21.0, ideal clocks | - | - | 2,284 std cells | 20,183 | top_place_3.rst |
+| top-cts-2 | murrelet_pa | clock tree: band tree alone, tile and SRAM spines | -12.9 | -12.9 | +14.8, 3,180 hold buffers | - | - | - | - | top_cts_2.rst |
+| top-cts-3 | murrelet_pa | clock tree, chains ordered by clock gate | 0.0 | 0 | +15.0, 1,217 hold buffers | - | - | - | - | top_cts_2.rst |
+| top-cts-4 | murrelet_pa | clock tree, hold margin 5 ps | 0.0 | 0 | +5.0, 589 hold buffers | - | - | 2,471 | 20,732 | top_cts_2.rst |
+| top-grt-1 | murrelet_pa | global route | -45.6 | -54.0 | +4.7, 816 hold buffers in all | 0 | - | 2,551 | 21,638 | top_route_1.rst |
+| top-route-1 | murrelet_pa | detailed route clean, then fill, report and GDS on the signed-off tile's views | -51.6 (flow's finish) | -916 | -7.8 FF | 0 | 0 router violations | 74,360 with macros | - | top_route_1.rst |
 
-Pictures: `pa_tile_placed.png` (tile-place-1, cells coloured by unit) and
-`murrelet_pa_placed.png` (top-place-2).
+Pictures: `pa_tile_placed.png` (tile-place-1, cells coloured by unit),
+`murrelet_pa_placed.png` (top-place-2), `pa_tile_routed.png` (tile-route-2)
+and `murrelet_pa_routed.png` (top-route-1). The whole sign-off runs and the
+project's own checks on tile-eco-1 and top-route-1 are in signoff_1.rst.
