@@ -86,17 +86,24 @@ stream inputs into the skid buffer at FF
 skid gate's three tree levels and later than the mean arrival that the
 input budget counts from.
 
+Final stage
+===========
+
+``rtl/top/murrelet_pa.sv`` changed during detailed routing in its pipeline
+checks only, which synthesis drops, so the netlist did not change. The
+flow's make then began again from synthesis and was stopped, and the
+finish stage (metal fill, final report, GDS) was run from a copy of
+``5_route.odb`` in the variant ``final``, now on the signed-off tile's
+views (``pa_tile/views``, from run tile-eco-1, with the tile's GDS merged).
+Its results were copied into the base variant, where sign-off reads them.
+The flow's final report read WNS -51.6 ps and TNS -916.5 ps at SS. The
+base variant's synthesis and floorplan are newer than its placement, so
+``make`` would rebuild the top from there.
+
 Not checked
 ===========
 
-The final stage (filler, final report, GDS) did not complete in this run.
-``rtl/top/murrelet_pa.sv`` changed at 04:49, during detailed routing, so
-``make -C flow murrelet_pa-final`` began again from synthesis, and it was
-stopped at 05:56 while a run of variant ``final`` took over the finish stage
-on a copy of ``5_route.odb``. The routed database therefore rests on the
-RTL before that change, ``6_final.gds`` and ``6_final.odb`` were not
-written by this run, and the base variant now holds the new synthesis and
-floorplan beside the older placement. The picture ``murrelet_pa_routed.png``
-was drawn from ``5_route.odb`` with ``make -C flow murrelet_pa-image-final
-ROUTED_DATABASE=...``. Sign-off was not run, and the routed slack rests on
-one extraction corner for both libraries.
+The picture ``murrelet_pa_routed.png`` was drawn from ``5_route.odb`` with
+``make -C flow murrelet_pa-image-final ROUTED_DATABASE=...``. The routed
+slack in the table rests on one extraction corner for both libraries.
+Sign-off's run is in signoff_1.rst.

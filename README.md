@@ -31,9 +31,10 @@ typical-only SRAM model, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, INT8 dot product of 64 terms per tile | at most 80 cycles | 72 cycles | sign-off bench, run `test=workload` |
-| Bench runs on RTL and on both netlists | all pass | 12 of 12 on RTL at both levels; gate-level 24 of 24 (tile) | tile-eco-1 |
+| Bench runs on RTL and on both netlists | all pass | 12 of 12 on RTL at both levels; gate-level 24 of 24 at both levels | tile-eco-1, top-route-1 |
 | Coverage, lines and branches | 90% | 100% and 100% (tile run), 100% and 99.4% (top) | tile-eco-1 |
 | Mutants caught | 85% and 70% | 100% and 100% | tile-eco-1 |
+| Core clock, placed, at SS | WNS within about -47 ps | tile 0.0 ps (-122.1 before repair), top +0.8 ps on the tile's tree views (estimate) | tile-route-2, top-place-3 |
 | Core clock at SS, 5% OCV, tile | no negative slack | setup +16.3 ps, hold +3.7 ps | tile-eco-1 |
 | Core clock at SS, 5% OCV, top | no negative slack | see `runs/signoff_1.rst` (estimate) | top-route-1 |
 | Tile port budget, clock pin to `sh_*_out` | at most 500 ps (plan 12.2) | met in sign-off's port timing | tile-eco-1 |
