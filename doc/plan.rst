@@ -540,7 +540,11 @@ SRAM halo          2 um
 --------------------------
 
 The RTL is frozen at the state that was routed in run tile-route-2. Later
-RTL changes need a reason from a report, a review or a failing test.
+RTL changes need a reason from a report, a review or a failing test. One
+such change has been made: the pipeline checks of both levels arm only
+after eight cycles of reset, because gate-level runs from random starts
+fired them before reset. Synthesis drops these checks, so the netlists are
+unchanged.
 
 The outline is set by the routed tile. Its cells take 3,680 um2 after
 routing, so a core of 7,077 um2 holds them at 52%. The core is 1,557 sites
