@@ -253,7 +253,7 @@ below.
      - low
      - Inputs are credited 210 ps and outputs charged 270 ps before the
        tree; hold figures before the tree are not read.
-     - Run tile-place-2, placed against post-tree slack.
+     - Run tile-route-2, placed and then timed on its tree.
    * - 26
      - The first hold pair (150 ps out, 120 ps in) left 38 ps for the top's
        clock skew between neighbouring tiles after the uncertainty, of
