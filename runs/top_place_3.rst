@@ -59,7 +59,8 @@ report line that it cannot parse or a count that does not match the list::
     check_place_top: 2253 unconstrained endpoints, 2253 of them behind held clock gates
     check_place_top: passed in mode shift
 
-It was seen to fail on a bad input, a copy of the placed database in which
+The check has since replaced the common one for both levels (messages
+now begin with ``check_place``). It was seen to fail on a bad input, a copy of the placed database in which
 one free core flip-flop (``u_st_stream.sum_pipe[9]``) lost its clock. Its
 own pins and the SI pin after it in the chain are reported, and the check
 stops::

@@ -58,9 +58,9 @@ murrelet_pa-place: murrelet_pa-plan
 # that only its held clock gates leave unconstrained in shift mode.
 murrelet_pa-check:
 	$(call top_orfs,CHECK_DATABASE=$(TOP_RESULTS)/3_place.odb SIGNOFF_MODE=func \
-	  run RUN_SCRIPT=$(TOP_DIR)/check_place_top.tcl RUN_LOG_NAME_STEM=3_check_func)
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_check_func)
 	$(call top_orfs,CHECK_DATABASE=$(TOP_RESULTS)/3_place.odb SIGNOFF_MODE=shift \
-	  run RUN_SCRIPT=$(TOP_DIR)/check_place_top.tcl RUN_LOG_NAME_STEM=3_check_shift)
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_check_shift)
 	$(OPENROAD) -python -exit $(PROJECT_ROOT)/scripts/check_floorplan_top.py \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/config.mk
 
