@@ -162,22 +162,29 @@ proc held_only {pin_name} {
   set block [ord::get_db_block]
   set slash [string last / $pin_name]
   if {$slash < 0} {
-    return 0
-  }
-  # The timer prints bus brackets bare, and odb keeps them escaped.
-  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]]
-  if {$inst eq "NULL"} {
-    return 0
-  }
-  if {[dict exists $held_instances [$inst getName]]} {
-    return 1
-  }
-  set term [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  if {$term eq "NULL" || [$term getNet] eq "NULL" || ![clocked $inst]} {
-    return 0
+    # An output port: its own net is where the walk starts.
+    set port [$block findBTerm $pin_name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      return 0
+    }
+    set start [$port getNet]
+  } else {
+    # The timer prints bus brackets bare, and odb keeps them escaped.
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      return 0
+    }
+    if {[dict exists $held_instances [$inst getName]]} {
+      return 1
+    }
+    set term [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL" || ![clocked $inst]} {
+      return 0
+    }
+    set start [$term getNet]
   }
   set starts  0
-  set pending [list [$term getNet]]
+  set pending [list $start]
   set visited [dict create]
   while {[llength $pending] > 0} {
     set net [lindex $pending end]
@@ -186,7 +193,7 @@ proc held_only {pin_name} {
       continue
     }
     dict set visited [$net getName] 1
-    if {[llength [$net getBTerms]] > 0} {
+    if {$net ne $start && [llength [$net getBTerms]] > 0} {
       return 0
     }
     set driver NULL
