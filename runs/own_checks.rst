@@ -38,3 +38,19 @@ Bench (``tb/murrelet_pa_tb.sv``)           missing, truncated or           ``BEN
 
 The bench's own assertions in the RTL were seen to fire on a broken
 broadcast stage (top) and on a broken row-write path (tile).
+
+The placement check (``flow/common/check_place.tcl``) now sets aside, in
+shift mode, the endpoints whose registers or whole fan-in lie behind clock
+gates held open by ``scan_en``. On a copy of the placed tile with the clock
+of the ``fd_rdata[0]`` register taken off, it failed as it should::
+
+    FAIL: unconstrained: fd_rdata[0]
+    FAIL: unconstrained: fd_rdata[0]$_DFF_P_/D
+    check_place: 2346 unconstrained endpoints, 2343 of them behind held clock gates
+    [ERROR FLW-0931] check_place: 5 failures in mode shift
+
+The scan shift simulation, the flat timing and clock scripts, and the
+utilization, channel and SLVT checks were each seen to fail on a doctored
+netlist, database or SPEF, as their first runs recorded: a cut SI, a flop
+with SE tied low, a left-out flop, a partial SPEF, one tile clocked through
+four extra buffers, a moved tile and SLVT swaps past 25%.
