@@ -102,7 +102,8 @@ tile's flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, macro legality, supplies, SLVT share,
 floorplan and scan targets), views of the placed tile, synthesis of the top,
 and `signoff run --early` on the placed tile and on the top's synthesized
-netlist. It took 36 to 38 minutes on this 15-core machine from a clean copy.
+netlist. It took about 42 minutes on this 15-core machine from a clean
+copy, beside other runs.
 
 `make signoff` cleans the build, takes both levels to GDS (the tile with
 its ECO stage and its views, then the top on them), and runs `signoff` on
