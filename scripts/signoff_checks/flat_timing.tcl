@@ -2,35 +2,7 @@
 # flat_timing.tcl : one corner and mode of the flat timing run
 # ============================================================================
 
-# Tree builder's dummy loads (clkload*) drive no net, so they carry no
-# parasitics; a driver counts only when its pin has a net.
-proc loaded_unannotated {annotation} {
-  set count 0
-  set listing 0
-  foreach line [split $annotation \n] {
-    if {[regexp {Found \d+ unannotated drivers} $line]} {
-      set listing 1
-      continue
-    }
-    if {[regexp {Found \d+ partially unannotated drivers} $line]} {
-      set listing 0
-      continue
-    }
-    set name [string trim $line]
-    if {!$listing || $name eq ""} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net] == 0 || [catch {get_full_name $net}]} {
-        continue
-      }
-    }
-    incr count
-  }
-  return $count
-}
+source [file join [file dirname [info script]] annotation.tcl]
 
 # sta session started by flat_timing.py, which passes its inputs in the
 # environment (FLAT_*). Results are printed as RESULT lines.
