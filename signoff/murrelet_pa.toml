@@ -85,3 +85,73 @@ name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_band_lockup_*"]
+reason = "negative-level lockup latches where a band chain changes clock or enters a tile"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[21]",
+          "ahb_hrdata[23]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has a field above bit 15, and ID holds 0 in these bits, so they always read 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]",
+          "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]",
+          "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+          "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite lets a slave ignore HBURST and HPROT; HTRANS[1] alone tells a transfer from IDLE or BUSY; no writable field lies above bit 8"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.acknowledge", "u_cdc.core_busy", "u_cdc.core_collide", "u_cdc.core_prog_drop",
+          "u_cdc.done_toggle", "u_cdc.request", "u_cdc.sum_gray"]
+reason = "request and acknowledge toggles, status bits and the Gray-coded sum count, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset.reset_sync.stage"]
+reason = "asynchronous core reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_cdc.fabric_reset_sync_cell.stage"]
+reason = "the core's copy of HRESETn enters its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.core_rst"]
+reason = "the fabric's view of the core reset enters its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.held_index", "u_cdc.held_data"]
+to     = ["u_cdc.command_index", "u_cdc.command_data"]
+reason = "held command registers, captured in the core only on an edge of the synchronized request toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_band_lockup_*_*"]
+to     = ["u_tile_4.scan_in"]
+reason = "scan hop through a lockup latch; scan_in is read only in shift mode, where both clocks come from one tester clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb_regs.ld_dest", "u_ahb_regs.prog_addr", "u_ahb_regs.ring[6]", "u_ahb_regs.start_pc",
+          "u_cdc.sum_sync[6].sum_sync_cell.stage[1]"]
+to     = ["scan_out"]
+reason = "last flip-flops of scan chains into their scan_out ports, which carry data only in shift mode"
