@@ -107,3 +107,9 @@ layout and gave ``SIGNOFF PASS pa_tile`` (26 passed). At the top,
 ``--only levels`` passed on the new tile run. The top's whole run has not
 been made again, so its other failures stand as listed in section 2 and in
 ``signoff/pending``.
+
+The top's configuration then got its ``[[allow]]`` entries (band lockup
+latches, the ten AHB read-data bits that always read 0, and the unread
+HBURST, HPROT, HTRANS[0] and HWDATA[31:9]) and one ``[[crossing]]`` entry
+for each scheme of the drafts. ``signoff run --only structure,crossings``
+then passed on the same layout (7 of 7 and 9 of 9).

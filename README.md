@@ -15,8 +15,7 @@ The design is **not signed off**. The tile `pa_tile` is: its whole sign-off
 run on the routed tile after its ECO (run tile-eco-1) gives `SIGNOFF PASS`.
 The top `murrelet_pa` is routed to GDS on the signed-off tile's views (run
 top-route-1), and its first whole sign-off run fails on setup and hold,
-slew, structure and crossing entries and other items listed in
-`signoff/pending`. The RTL is frozen (doc/plan.rst, section 11.1), and the
+slew and other items listed in `signoff/pending`. The RTL is frozen (doc/plan.rst, section 11.1), and the
 outline that puts the routed tile at 52% is stated there. Both layouts still
 have the first outline, so the tile's routed utilization is 47.2%.
 
@@ -56,8 +55,6 @@ checks stands in `signoff/pending` with its figure and cause. The main ones:
 * The top misses setup at SS and hold at FF on a few paths (the SRAM write
   data, the load skid buffer, scan hops between the band and the tiles in
   the functional mode), and 30 pins exceed the slew limit at SS.
-* The top's configuration lacks entries for its lockup latches, its
-  constant and unread AHB bits, and its clock-domain crossings.
 * The routed tile is at 47.2%, not 52%. Plan 11.1 gives the outline for
   52% (tile die 86.238 x 86.40 um, top die 386.952 x 257.968 um); neither
   level has been built on it yet.
