@@ -9,7 +9,7 @@ foreach name {ECO_DATABASE ECO_PARASITICS ECO_SDC CONSTRAINTS_FILE} {
     utl::error FLW 950 "eco: $name is not set or not readable"
   }
 }
-foreach name {DONT_USE_CELLS FILL_CELLS} {
+foreach name {DONT_USE_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 950 "eco: $name is not set"
   }
@@ -185,8 +185,9 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # Delay buffers go right ahead of the capturing pin, one more for each round
 # that the endpoint still misses, and never ahead of an SRAM or a tile. A pin
 # gets one only while its setup slack keeps 40 ps beyond the margin, about
-# one buffer's delay at SS.
-set hold_margin 5.0
+# one buffer's delay at SS. The margin of 10 ps covers the change of every
+# wire when the top is routed again below.
+set hold_margin 10.0
 set hold_cell   BUFx2_ASAP7_75t_R
 
 for {set round 0} {$round < 4} {incr round} {
@@ -315,48 +316,32 @@ foreach net [$block getNets] {
 }
 utl::info FLW 958 "eco: $changed_nets nets to route again, $destroyed of them lost their wires here"
 
-# Signal nets of the cells beside a new or moved cell lose their wires as
-# well, so that the router finds pin access around the new cells afresh.
-# Without this an ECO route stopped on a neighbour's SE pin (DRT-1231).
-set reach [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} {
-    dict lappend rows [[$inst getBBox] yMin] $inst
-  }
-}
-set neighbour_nets 0
-dict for {name _} $moving {
-  set box [[$block findInst $name] getBBox]
-  foreach y [dict keys $rows] {
-    if {$y < [$box yMin] - [$box getDY] || $y > [$box yMax]} {
-      continue
-    }
-    foreach inst [dict get $rows $y] {
-      set near [$inst getBBox]
-      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach} {
-        continue
-      }
-      foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-          continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr neighbour_nets
-      }
-    }
-  }
-}
-utl::info FLW 962 "eco: $neighbour_nets nets beside new or moved cells lost their wires"
-
 global_route -end_incremental
+
+# Every net then loses its wires and keeps its guides, and the detailed
+# router connects the whole top afresh, as in the route step. Incremental
+# routes stopped twice in their third pass on an SE pin without access point
+# (DRT-1231), on a flip-flop whose nets and neighbours the ECO had left as
+# they were, and again after the nets of 906 cells beside the new cells had
+# lost their wires. The guides of the changed nets are the ones that the
+# incremental global route has just written.
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+utl::info FLW 962 "eco: $unwired nets lost their wires, to be routed again from their guides"
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+# The route step's own arguments: layers M2 to M7 and at most 64 passes.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter 64 -verbose 1
 
 if {![design_is_routed]} {
   utl::error FLW 959 "eco: nets are left unrouted"
