@@ -9,7 +9,7 @@ foreach name {ECO_DATABASE ECO_PARASITICS ECO_SDC CONSTRAINTS_FILE} {
     utl::error FLW 950 "eco: $name is not set or not readable"
   }
 }
-foreach name {DONT_USE_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {DONT_USE_CELLS FILL_CELLS FASTROUTE_TCL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 950 "eco: $name is not set"
   }
@@ -143,6 +143,9 @@ utl::info FLW 960 "eco: $lvt_swaps RVT cells swapped to LVT"
 # Incremental routing and parasitics of changed nets
 # ----------------------------------------------------------------------------
 
+# Routing layers, M2 to M7 for signals and M4 to M7 for clocks, and the
+# layer adjustments come from the platform's script, as in the route step.
+source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
@@ -338,10 +341,9 @@ utl::info FLW 962 "eco: $unwired nets lost their wires, to be routed again from 
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The route step's own arguments: layers M2 to M7 and at most 64 passes.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -verbose 1
+# The route step's own limit of 64 passes; the layers are those that the
+# platform's routing script set above.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 if {![design_is_routed]} {
   utl::error FLW 959 "eco: nets are left unrouted"
