@@ -103,6 +103,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_before.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_after.tcl
 
+# Leaf clusters of 12 registers within 20 um, whose buffers cts_after.tcl
+# then moves to their registers. Clock-pin slew at TT over 60 ps, estimated
+# at placement with the leaf wires on M3: 48 pins with clusters of 12 within
+# 25 um and no move, 30 with the builder's own clusters and no move, 7 with
+# its own clusters and the move, 2 with these clusters and the move. The
+# routed layouts of the first two had 120 and 82.
+export CTS_CLUSTER_SIZE     = 12
+export CTS_CLUSTER_DIAMETER = 20
+
 # A scan hop between two flip-flops on one leaf holds by 5 to 15 ps at FF
 # (29 ps of clock to QN against 5.5 ps of hold and 8 ps of uncertainty), so
 # a margin of 15 ps buffered some 450 such hops. 5 ps still covers the

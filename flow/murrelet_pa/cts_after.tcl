@@ -289,6 +289,130 @@ proc cts_offsets {} {
     [expr {$band - $::cts_sram_lead - [cts_mean_arrival $::cts_sram_names]}]]
 }
 
+# ----------------------------------------------------------------------------
+# Leaf drivers beside their registers
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves some leaf buffers of a gated branch at the branch
+# point, up to 27 um from their registers, and the leaf wire then runs on
+# the low layers. Such a wire gave 174 ps of clock-pin slew at TT, against
+# 60. Each buffer whose loads are registers moves to the median of their
+# clock pins, and its dummy loads with it, so that the longer wire is the
+# one above it, which drives a few buffer inputs on the clock layers.
+set leaf_reach [expr {round(4.0 * $micron)}]
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![string match {clkbuf_*} [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set dummies {}
+  set leaf 1
+  foreach term [[$output getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set load [$term getInst]
+    if {[string match {clkload*} [$load getName]]} {
+      lappend dummies $load
+    } elseif {[[$load getMaster] isSequential]} {
+      lassign [cts_centre $term] x y
+      lappend xs $x
+      lappend ys $y
+    } else {
+      set leaf 0
+    }
+  }
+  if {!$leaf || [llength $xs] == 0} {
+    continue
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  set box [$inst getBBox]
+  set here_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set here_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($x - $here_x) + abs($y - $here_y) <= $leaf_reach} {
+    continue
+  }
+  foreach moving [concat [list $inst] $dummies] {
+    set moving_box [$moving getBBox]
+    $moving setLocation [expr {$x - [$moving_box getDX] / 2}] [expr {$y - [$moving_box getDY] / 2}]
+    $moving setPlacementStatus PLACED
+  }
+  incr leaves_moved
+}
+utl::info FLW 983 "cts_after: $leaves_moved leaf buffers moved to their registers"
+
+# A register that the tree builder hung on an upper net of the tree, more
+# than 20 um from that net's driver, gets a buffer of its own beside it,
+# shared with the registers of that net within 20 um of it. Two reset
+# registers beside the tiles hung so on a net that spans 120 um, and
+# reached 131 ps of slew at TT at placement.
+set far_reach [expr {round(20.0 * $micron)}]
+set far_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match {clkbuf_*} [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  lassign [cts_centre $output] driver_x driver_y
+  set far {}
+  set leaf 1
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set load [$term getInst]
+    if {[[$load getMaster] isSequential]} {
+      lassign [cts_centre $term] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
+        lappend far [list $term $x $y]
+      }
+    } elseif {![string match {clkload*} [$load getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    continue
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry term x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $far_reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set xs [lsort -integer [lmap entry $group {lindex $entry 1}]]
+    set ys [lsort -integer [lmap entry $group {lindex $entry 2}]]
+    set middle [expr {[llength $group] / 2}]
+    set far_net [cts_buffer far_sink_buffer_$far_buffers $spine_cell \
+      [lindex $xs $middle] [lindex $ys $middle] $net]
+    foreach entry $group {
+      set term [lindex $entry 0]
+      $term disconnect
+      $term connect $far_net
+    }
+    incr far_buffers
+  }
+}
+utl::info FLW 993 "cts_after: $far_buffers buffers beside registers far from an upper net's driver"
+
 # A spine that is early gets a stage in front of its root. When a spine is
 # late, the band tree gets a stage instead. One stage at a time, until both
 # spines are within the limit.

@@ -173,6 +173,205 @@ repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# The tree builder does not balance a clock gate's branch against the free
+# registers, and its estimate at placement saw the load skid registers,
+# which spread over 200 um, within 12 ps of the band's mean. On the routed
+# parasitics they were clocked 90 ps after the mean of the port registers.
+# Here, on the routed parasitics, a gate whose registers are clocked more
+# than 15 ps after the mean of the band's registers takes its clock from an
+# earlier net of the band's free tree: the one whose driver's output is
+# nearest the arrival that the gate needs, among those within 80 um of it.
+# A gate whose registers are clocked more than 15 ps before the mean gets a
+# delay buffer in front of it.
+set gate_limit 15.0
+set gate_reach [expr {80 * [$block getDbUnitsPerMicron]}]
+set gate_cell  BUFx4f_ASAP7_75t_L
+
+proc eco_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+proc eco_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_mean_arrival {pin_names} {
+  set sum 0.0
+  foreach name $pin_names {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+# The band's clock enters through the buffer clock_entry. From its output,
+# through buffers and inverters and short of the tile and SRAM spines, run
+# the free tree's nets; through the gates run their branches.
+set entry [$block findInst clock_entry]
+if {$entry eq "NULL"} {
+  utl::error FLW 966 "eco: no clock entry buffer clock_entry"
+}
+set free_nets    [dict create]
+set band_pins    {}
+set gate_pins    [dict create]
+set branches     [list [list [[$entry findITerm Y] getNet] ""]]
+while {[llength $branches]} {
+  lassign [lindex $branches 0] net gate
+  set branches [lrange $branches 1 end]
+  if {$gate eq ""} {
+    dict set free_nets $net 1
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[$term isOutputSignal] || [string match {*_spine_*} [$inst getName]]} {
+      continue
+    }
+    if {[regexp {^(SDFH|DLL)} $master]} {
+      set pin "[$inst getName]/[[$term getMTerm] getName]"
+      lappend band_pins $pin
+      if {$gate ne ""} {
+        dict lappend gate_pins $gate $pin
+      }
+    } elseif {[string match {ICG*} $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend branches [list $output [$inst getName]]
+      }
+    } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend branches [list [[$inst findITerm Y] getNet] $gate]
+    }
+  }
+}
+if {[llength $band_pins] == 0 || [dict size $gate_pins] == 0} {
+  utl::error FLW 966 "eco: no band registers or no clock gates found below clock_entry"
+}
+
+set gate_nets  [dict create]
+set gate_moves 0
+set gate_delays 0
+set band_mean [eco_mean_arrival $band_pins]
+dict for {gate pins} $gate_pins {
+  set offset [expr {[eco_mean_arrival $pins] - $band_mean}]
+  set inst [$block findInst $gate]
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  if {$offset > $gate_limit} {
+    set target [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] - $offset}]
+    lassign [eco_centre $clock_pin] gate_x gate_y
+    set best NULL
+    set best_error 1e9
+    dict for {net _} $free_nets {
+      set driver [eco_driver $net]
+      if {$net eq $old_net || $driver eq "NULL" ||
+          ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [eco_centre $driver] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach} {
+        continue
+      }
+      set error [expr {abs([get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise] - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq "NULL"} {
+      utl::warn FLW 967 [format "eco: gate %s late by %.1f ps, no earlier net within reach" $gate $offset]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict set gate_nets [$old_net getName] 1
+    dict set gate_nets [$best getName] 1
+    incr gate_moves
+    utl::info FLW 967 [format "eco: gate %s late by %.1f ps, moved from %s to %s" \
+      $gate $offset [$old_net getName] [$best getName]]
+  } elseif {$offset < -$gate_limit} {
+    insert_buffer -buffer_cell $gate_cell -load_pins [get_pins $gate/CLK] \
+      -buffer_name eco_gate_buffer -net_name eco_gate_net
+    set new_net [$clock_pin getNet]
+    $new_net setSigType CLOCK
+    dict set gate_nets [$old_net getName] 1
+    dict set gate_nets [$new_net getName] 1
+    incr gate_delays
+    utl::info FLW 967 [format "eco: gate %s early by %.1f ps, delay buffer on %s" \
+      $gate [expr {-$offset}] [$new_net getName]]
+  }
+}
+set band_mean [eco_mean_arrival $band_pins]
+set worst 0.0
+dict for {gate pins} $gate_pins {
+  set offset [expr {[eco_mean_arrival $pins] - $band_mean}]
+  if {abs($offset) > abs($worst)} {
+    set worst $offset
+  }
+}
+utl::info FLW 967 [format "eco: %d clock gates, %d moved to an earlier net, %d delay buffers; worst branch now %.1f ps from the band's mean" \
+  [dict size $gate_pins] $gate_moves $gate_delays $worst]
+
+# ----------------------------------------------------------------------------
+# Tile spine
+# ----------------------------------------------------------------------------
+
+# The tile spine is balanced at placement, but the router took the west
+# half's trunk mostly on M4 and the east half's on M6, and the west tiles'
+# clock pins came 38 ps after the east ones at FF, against a limit of 30.
+# On the routed parasitics at the fast corner, where hold between tiles
+# binds, a zone whose two tile pins are clocked more than 12 ps before the
+# latest zone gets delay buffers in front of its zone buffer, one a round.
+# The wires' delay is the same at both corners and the buffers' is about
+# twice as long at SS, so a tighter limit at FF would open the skew at SS
+# the other way: at 8 ps, on the layout that showed the 38 ps, the zones
+# came within 2 ps at FF and 30 ps apart at SS.
+set zone_limit 12.0
+set zone_delays 0
+proc eco_zone_arrivals {} {
+  set arrivals {}
+  for {set zone 0} {$zone < 4} {incr zone} {
+    set sum 0.0
+    foreach tile [list $zone [expr {7 - $zone}]] {
+      set sum [expr {$sum + [get_property [get_pins u_tile_$tile/core_clk] arrival_min_rise]}]
+    }
+    lappend arrivals [expr {$sum / 2}]
+  }
+  return $arrivals
+}
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [eco_zone_arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set inserted 0
+  for {set zone 0} {$zone < 4} {incr zone} {
+    if {$latest - [lindex $arrivals $zone] > $zone_limit} {
+      set zone_pin [[$block findInst tile_spine_zone_$zone] findITerm A]
+      dict set gate_nets [[$zone_pin getNet] getName] 1
+      insert_buffer -buffer_cell $gate_cell -load_pins [get_pins tile_spine_zone_$zone/A] \
+        -buffer_name eco_spine_buffer -net_name eco_spine_net
+      set new_net [$zone_pin getNet]
+      $new_net setSigType CLOCK
+      dict set gate_nets [$new_net getName] 1
+      incr inserted
+    }
+  }
+  incr zone_delays $inserted
+  if {$inserted == 0} {
+    break
+  }
+}
+set arrivals [eco_zone_arrivals]
+utl::info FLW 968 [format "eco: %d delay buffers in front of tile zones; zones' pins at %s ps at FF" \
+  $zone_delays [join [lmap value $arrivals {format %.1f $value}] " "]]
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 
@@ -292,7 +491,8 @@ check_placement -verbose
 
 # A net loses its wires when its pins changed, or when a cell on it was
 # placed again, so that the router connects it afresh. Most have lost them
-# already with the change itself. No clock net may be among them.
+# already with the change itself. No clock net may be among them but those
+# of the gated branches.
 set changed_nets 0
 set destroyed    0
 foreach net [$block getNets] {
@@ -307,7 +507,7 @@ foreach net [$block getNets] {
     }
   }
   if {$changed || ([$net getWire] eq "NULL" && [dict exists $before_wired $name])} {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $gate_nets $name]} {
       utl::error FLW 957 "eco: clock net $name changed"
     }
     incr changed_nets
