@@ -110,14 +110,14 @@ signoff-tile-build:
 	$(MAKE) -j1 -C flow pa_tile-views
 
 signoff-tile-checks:
-	$(MAKE) -j1 -k signoff-tile scan-tile clock-tile tile-utilization
+	$(MAKE) -j1 -k signoff-tile scan-in-loads scan-tile clock-tile tile-utilization
 
 signoff-top-line:
 	$(MAKE) -j1 -C flow murrelet_pa-final PA_TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
 	$(MAKE) -j1 -C flow murrelet_pa-eco PA_TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
 	$(MAKE) -j1 -k signoff-top scan-top xcheck-signoff channel-width slvt-share clock-top
 
-OWN_CHECKS := scan-tile scan-top xcheck-signoff flat-timing tile-utilization channel-width \
+OWN_CHECKS := scan-in-loads scan-tile scan-top xcheck-signoff flat-timing tile-utilization channel-width \
               slvt-share clock-tile clock-top
 .PHONY: signoff-build signoff-tile-build signoff-tile-checks signoff-top-line
 .PHONY: signoff-checks signoff-tile signoff-top $(OWN_CHECKS)
@@ -151,6 +151,11 @@ flat-timing:
 	  --top-netlist $(SO_TOP)/layout/final.v --tile-netlist $(SO_TILE)/layout/final.v \
 	  --top-spef-ss $(SO_TOP)/parasitics/SS.spef --top-spef-ff $(SO_TOP)/parasitics/FF.spef \
 	  --tile-spef-ss $(SO_TILE)/parasitics/SS.spef --tile-spef-ff $(SO_TILE)/parasitics/FF.spef
+
+# The proof behind the top's functional-mode exception at the tiles'
+# scan_in pins, read from the netlist that sign-off extracted from the tile
+scan-in-loads:
+	$(PYTHON) scripts/signoff_checks/scan_in_loads.py --netlist $(SO_TILE)/layout/final.v
 
 tile-utilization:
 	openroad -python -exit scripts/signoff_checks/tile_utilization.py $(TILE_ODB)

@@ -197,8 +197,19 @@ set_output_delay {*}$core_reference -max $scan_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0           [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
-# Scan paths in the flow
+# Scan paths
 # ----------------------------------------------------------------------------
+
+# A tile's view checks setup at its scan_in pins in every mode, but inside
+# the tile each scan_in bit reaches only the SI pin of its chain's first
+# flip-flop, whose SE comes from scan_en, so with scan_en at 0 no value on
+# scan_in reaches a register or an output. The tile's final netlist shows
+# this in every sign-off run (make scan-in-loads). The setup of the links
+# into the tiles' scan_in pins is therefore timed in shift mode only.
+if {$mode eq "func"} {
+  # a tile samples scan_in only while scan_en is high, in shift at 10 ns
+  set_false_path -setup -to [get_pins u_tile_*/scan_in*]
+}
 
 # The flow reads this file with no mode and leaves scan_en free, so that the
 # shift paths keep their hold checks and get hold repair. Their setup matters
@@ -208,9 +219,6 @@ set_output_delay {*}$core_reference -min 0           [get_ports {scan_out[*]}]
 if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]} {
   # scan_en is static in func and settles over whole 10 ns periods in shift
   set_false_path -setup -from [get_ports scan_en]
-
-  # a tile samples scan_in only while scan_en is high, in shift at 10 ns
-  set_false_path -setup -to [get_pins u_tile_*/scan_in*]
 
   # Flip-flops have SI pins only after the flow's scan swap.
   set flop_scan_inputs [get_pins -quiet */SI]

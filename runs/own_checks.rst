@@ -9,32 +9,39 @@ Run record: own checks seen to fail
 Each check that the project writes was run once on a deliberately bad
 input, made under build/ and never committed, and failed as listed below.
 
-=========================================  ==============================  ===================================================
-Check                                      Bad input                       What it printed
-=========================================  ==============================  ===================================================
-``flow/common/check_place.tcl``            SDC with ``fd_wdata*`` renamed  STA-0366 and 64 ports without input delay
-                                           ``fd_wrdata*``
-``flow/common/check_place.tcl``            placed tile with a FIRM         macro, placement and supply failures
-                                           ``fakeram_256x64`` across the
-                                           core edge and one VDD pin
-                                           disconnected
-``scripts/check_floorplan.py``             placed tile with a pin moved    5 failures
-                                           south and a scan link cut
-``scripts/check_floorplan.py``             ``MAX_ROUTING_LAYER`` M7, an    non-zero exit on each
-                                           unparsed config line, a
-                                           missing file
-``scripts/check_floorplan_top.py``         the top before legalization     631 failures
-``flow/murrelet_pa/bumps.py``              a database without the grid     non-zero exit
-``scripts/xcheck/run.sh``                  ``pa_st_stream.sv`` with the    ``xcheck FAIL: 100 unknown values on control
-                                           read index's reset removed      outputs in 195 samples``
-``scripts/xcheck/run.sh``                  no ``iverilog``, Icarus 12, a   ``iverilog not found``, ``Icarus 13 or later is
-                                           syntax error, ``--timeout 11``  needed``, ``compile failed``, ``simulation timed
-                                                                           out``
-``tests/test_cases.py``                    one altered case file           the case differs from the generator's output
-``tests/test_model.py``                    a sabotaged model               11 of 35 tests fail
-Bench (``tb/murrelet_pa_tb.sv``)           missing, truncated or           ``BENCH FAIL``
-                                           corrupted case file
-=========================================  ==============================  ===================================================
+=============================================  ==============================  ===================================================
+Check                                          Bad input                       What it printed
+=============================================  ==============================  ===================================================
+``flow/common/check_place.tcl``                SDC with ``fd_wdata*`` renamed  STA-0366 and 64 ports without input delay
+                                               ``fd_wrdata*``
+``flow/common/check_place.tcl``                placed tile with a FIRM         macro, placement and supply failures
+                                               ``fakeram_256x64`` across the
+                                               core edge and one VDD pin
+                                               disconnected
+``scripts/check_floorplan.py``                 placed tile with a pin moved    5 failures
+                                               south and a scan link cut
+``scripts/check_floorplan.py``                 ``MAX_ROUTING_LAYER`` M7, an    non-zero exit on each
+                                               unparsed config line, a
+                                               missing file
+``scripts/check_floorplan_top.py``             the top before legalization     631 failures
+``flow/murrelet_pa/bumps.py``                  a database without the grid     non-zero exit
+``scripts/signoff_checks/scan_in_loads.py``    the tile's final netlist with   ``scan_in[3] reaches ...acc_sum[0]$_SDFFE_PP0P_/D``
+                                               ``scan_in[3]`` on a D pin       ``scan_in_loads FAIL: 1 findings``
+``scripts/signoff_checks/scan_in_loads.py``    the same with an inverter       ``SE takes scan_en inverted`` for 8 flip-flops
+                                               between ``scan_en`` and its
+                                               buffer tree
+``scripts/signoff_checks/scan_in_loads.py``    a missing file, a missing       ``scan_in_loads ERROR`` and exit 2 on each
+                                               module
+``scripts/xcheck/run.sh``                      ``pa_st_stream.sv`` with the    ``xcheck FAIL: 100 unknown values on control
+                                               read index's reset removed      outputs in 195 samples``
+``scripts/xcheck/run.sh``                      no ``iverilog``, Icarus 12, a   ``iverilog not found``, ``Icarus 13 or later is
+                                               syntax error, ``--timeout 11``  needed``, ``compile failed``, ``simulation timed
+                                                                               out``
+``tests/test_cases.py``                        one altered case file           the case differs from the generator's output
+``tests/test_model.py``                        a sabotaged model               11 of 35 tests fail
+Bench (``tb/murrelet_pa_tb.sv``)               missing, truncated or           ``BENCH FAIL``
+                                               corrupted case file
+=============================================  ==============================  ===================================================
 
 The bench's own assertions in the RTL were seen to fire on a broken
 broadcast stage (top) and on a broken row-write path (tile).

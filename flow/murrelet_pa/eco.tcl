@@ -36,11 +36,6 @@ set ::SIGNOFF_MODE     func
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_FILE)
 
-# A tile samples scan_in only in shift mode at 10 ns, but its view times the
-# pin in func as well. That setup is dropped in this session only, so that
-# repair spends nothing on it.
-set_false_path -setup -to [get_pins u_tile_*/scan_in*]
-
 report_tns
 report_wns
 report_worst_slack -max
