@@ -494,6 +494,13 @@ c      ``scan_in[c]``, level with       ``scan_out[c]`` in the band,
        repeated to tile 4               after tile 7 and band stripe 8 + c
 =====  ===============================  ==================================
 
+Links into a tile's ``scan_in`` pins are timed in shift mode only. Inside
+a tile each ``scan_in`` bit reaches only the SI pin of its chain's first
+flip-flop, whose SE comes from ``scan_en``, so in func mode, with
+``scan_en`` at 0, a value on ``scan_in`` reaches no register and no output;
+the check ``make scan-in-loads`` shows this on the tile's final netlist in
+every sign-off run.
+
 11 Floorplan
 ============
 
