@@ -178,7 +178,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Here, on the routed parasitics, a gate whose registers are clocked more
 # than 15 ps after the mean of the band's registers takes its clock from an
 # earlier net of the band's free tree: the one whose driver's output is
-# nearest the arrival that the gate needs, among those within 80 um of it.
+# nearest the arrival that the gate needs, among those within 80 um of it,
+# and never by more than its enable's setup slack less 10 ps.
 # A gate whose registers are clocked more than 15 ps before the mean gets a
 # delay buffer in front of it.
 set gate_limit 15.0
@@ -259,8 +260,18 @@ dict for {gate pins} $gate_pins {
   set inst [$block findInst $gate]
   set clock_pin [$inst findITerm CLK]
   set old_net [$clock_pin getNet]
-  if {$offset > $gate_limit} {
-    set target [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] - $offset}]
+  # An earlier clock at the gate takes the same time from its enable's
+  # setup, so the move stops 10 ps short of using up that slack.
+  set enable_slack [get_property [get_pins $gate/ENA] slack_max]
+  if {![string is double -strict $enable_slack]} {
+    set enable_slack 1e9
+  }
+  set shift [expr {min($offset, $enable_slack - 10.0)}]
+  if {$offset > $gate_limit && $shift <= 0.0} {
+    utl::warn FLW 967 [format "eco: gate %s late by %.1f ps, its enable's setup slack of %.1f ps allows no move" \
+      $gate $offset $enable_slack]
+  } elseif {$offset > $gate_limit} {
+    set target [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] - $shift}]
     lassign [eco_centre $clock_pin] gate_x gate_y
     set best NULL
     set best_error 1e9
@@ -289,8 +300,8 @@ dict for {gate pins} $gate_pins {
     dict set gate_nets [$old_net getName] 1
     dict set gate_nets [$best getName] 1
     incr gate_moves
-    utl::info FLW 967 [format "eco: gate %s late by %.1f ps, moved from %s to %s" \
-      $gate $offset [$old_net getName] [$best getName]]
+    utl::info FLW 967 [format "eco: gate %s late by %.1f ps, moved %.1f ps earlier from %s to %s" \
+      $gate $offset $shift [$old_net getName] [$best getName]]
   } elseif {$offset < -$gate_limit} {
     insert_buffer -buffer_cell $gate_cell -load_pins [get_pins $gate/CLK] \
       -buffer_name eco_gate_buffer -net_name eco_gate_net
