@@ -2,9 +2,9 @@
 .. top_clock_3.rst : top clock tree, leaf slew and balance on routed wires
 .. ==========================================================================
 
-=====================================
+======================================
 Run record: top clock tree, third pass
-=====================================
+======================================
 
 Two misses of run top-eco-1 came from the clock tree: 120 of 2,451 clock
 pins over 60 ps of slew at TT (worst 174.1 ps), and tile clock pins 34.5 ps
@@ -92,11 +92,45 @@ repair:
   buffers, about twice as slow at SS while the wires are not, then put
   the zones 30 ps apart at SS the other way.
 
-On release-1b's route (run top-eco-2, section 4) four store-stream gates,
-late by 21 to 23 ps, moved to earlier nets, and six delay buffers brought
-the zones to 157.5, 158.3, 148.2 and 149.3 ps at FF.
+On release-1b's route, a copy of the stage stopped before its setup repair
+moved four store-stream gates, late by 21 to 23 ps, to earlier nets, and
+six delay buffers brought the zones to 157.5, 158.3, 148.2 and 149.3 ps at
+FF. Two whole ECO runs on that route were started and stopped in detailed
+routing to free the machine; they decided nothing.
 
-4 Runs
-======
+4 top-route-3
+=============
 
-Results are added here as the runs end.
+The top was built with the tree of section 2 (commit d7197be; the SDC of
+ac1e455 and the ECO script of be74d33 change nothing in the flow's own
+steps) on release-1's tile views, on 10 threads beside other runs.
+
+=============================  ===============  ===============
+Figure                         top-route-2      top-route-3
+=============================  ===============  ===============
+Setup after the tree, SS       -10.6 ps         0.0 ps
+Hold buffers after the tree    370              863
+Setup at global route          -29.0 ps         -49.9 ps
+Hold buffers at global route   643              547
+Global-route overflow          0                0
+Router violations, time        0, 1 h 32 min    0, 1 h 31 min
+Flow's finish, setup / hold    -55.2 / -        -14.7 / -11.6 ps
+Standard cells                 22,993           22,308
+=============================  ===============  ===============
+
+At global route the worst path was the load skid gate's enable from
+``ld_valid``: the gate's clock pin is reached about 230 ps before the
+skid registers that the port's budget counts from, and the gating check
+had -49.9 ps. The ECO stage's move of a gate was limited by that slack
+from then on (commit be74d33).
+
+On the flow's SPEF of the routed top, ``clock_pin_slew.tcl`` reads 0 of
+2,450 clock pins over 60 ps at TT (worst 55.6 ps), against 120 in
+top-eco-1 and 82 in release-1b. The tiles' clock pins were reached at
+123.0 to 150.2 ps at FF (27.2 ps apart) before the ECO stage.
+
+The ECO stage (top-eco-3) then moved eight gates 16 to 23 ps earlier,
+gave the sequencer's issue gate, 18 ps early, a delay buffer, and put
+three delay buffers in front of tile zones, after which the zones were
+reached at 153.3, 145.3, 150.0 and 143.4 ps at FF. Sign-off's figures
+for it are in signoff_3.rst.
