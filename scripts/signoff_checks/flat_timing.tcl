@@ -68,6 +68,18 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE $::env(FLAT_MODE)
 read_sdc $::env(FLAT_SDC)
 
+# The SDC's func-mode false path to the tiles' scan_in pins names the
+# tiles' boundary, where sign-off reads the tiles' views. In the flat
+# netlist those are hierarchical pins, which end no path, so the same
+# exception is given here through them.
+if {$::env(FLAT_MODE) eq "func"} {
+  set tile_scan_inputs [get_pins -quiet u_tile_*/scan_in*]
+  if {[llength $tile_scan_inputs] != 64} {
+    error "[llength $tile_scan_inputs] tile scan_in pins found, 64 expected"
+  }
+  set_false_path -setup -through $tile_scan_inputs
+}
+
 # unclocked registers and combinational loops
 set problems [sta::check_timing_cmd 0 0 0 1 0 1 0]
 foreach problem $problems {

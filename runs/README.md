@@ -29,9 +29,15 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | tile-grt-52 | pa_tile | global route on the 52% outline of plan 11.1 (4 threads, trial) | -24.3 | -114.6 | +7.5 | 0 | - | 3,682 (52.0%) | 27,460 | tile_grt_52.rst |
 | release-1 | pa_tile | make signoff from a clean clone: tile to GDS, ECO, whole sign-off run: SIGNOFF PASS (27); top stopped without FLOW_HOME | +0.4 | 0 | +3.2 | 0 | 0 | 3,656 (47.3%) | 26,412 | signoff_2.rst |
 | release-1b | murrelet_pa | top line of make signoff on release-1's tile: routed clean, ECO stopped on a changed clock net | -86.3 (flow's finish) | -3,025.5 | - | 0 | 0 router violations | - | - | signoff_2.rst |
+| release-1c | murrelet_pa | release-1b's route: ECO stopped in detailed routing on a pin without access point (DRT-1231) | - | - | - | 0 | - | - | - | signoff_2.rst |
+| release-2 | pa_tile | make signoff from a clean clone of 1495b67: tile rebuilt byte for byte as in release-1, SIGNOFF PASS (27); top line stopped by hand in synthesis | +0.4 | 0 | +3.2 | 0 | 0 | 3,656 (47.3%) | 26,412 | signoff_3.rst |
+| cts-trial-a..c | murrelet_pa | clock tree again on top-route-2's placement: leaves moved, clusters of 12 in 20 um, far registers buffered; judged by placement estimate | - | - | - | - | - | - | - | top_clock_3.rst |
+| top-route-3 | murrelet_pa | new clock tree, global and detailed route, finish | -14.7 (flow's finish) | -123.9 | -11.6 (flow's finish) | 0 | 0 router violations | 2,607 | 22,308 | top_clock_3.rst |
+| top-eco-3 | murrelet_pa | ECO stage with the whole top routed again: 187 LVT swaps, gates and tile zones balanced, 310 hold buffers, whole top routed again; whole sign-off run | -18.9 (sign-off, st_data outputs; -7.6 at registers) | - | -10.5 func FF, -31.9 shift FF at scan_out | 0 | 0 router violations | - | - | signoff_3.rst |
 
 Pictures: `pa_tile_placed.png` (tile-place-1, cells coloured by unit),
 `murrelet_pa_placed.png` (top-place-2), `pa_tile_routed.png` (tile-route-2)
-and `murrelet_pa_routed.png` (top-eco-1). The whole sign-off runs and the
+and `murrelet_pa_routed.png` (top-eco-3). The whole sign-off runs and the
 project's own checks on tile-eco-1 and top-route-1 are in signoff_1.rst,
-and those of the clean-clone runs in signoff_2.rst.
+those of the clean-clone runs in signoff_2.rst and signoff_3.rst, and the
+top's third whole run in signoff_3.rst.
