@@ -32,6 +32,9 @@ Check                                          Bad input                       W
                                                buffer tree
 ``scripts/signoff_checks/scan_in_loads.py``    a missing file, a missing       ``scan_in_loads ERROR`` and exit 2 on each
                                                module
+``scripts/signoff_checks/clock_report.py``     the top-eco-3 layout with the   ``1 drivers have no parasitics  FAIL``
+                                               D_NET of ``clock_entry_out``
+                                               removed from the SS SPEF
 ``scripts/xcheck/run.sh``                      ``pa_st_stream.sv`` with the    ``xcheck FAIL: 100 unknown values on control
                                                read index's reset removed      outputs in 195 samples``
 ``scripts/xcheck/run.sh``                      no ``iverilog``, Icarus 12, a   ``iverilog not found``, ``Icarus 13 or later is
