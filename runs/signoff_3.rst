@@ -23,9 +23,9 @@ GDS files differ and were not compared further.
 
 The top line was stopped by hand at 18:58, in its synthesis step. From
 there it needed about 4 h 30 min on this machine (top flow, ECO with the
-whole top routed again, sign-off, flat timing), which would have ended
-after the session, while run top-route-3 (section 2) was already routed
-on the newer clock tree. The command's own result is therefore a failure,
+whole top routed again, sign-off, flat timing), and the machine was left
+to run top-route-3 (section 2), which was already routed on the newer
+clock tree. The command's own result is therefore a failure,
 and ``make signoff`` has still not run through in one piece.
 
 The tile's whole sign-off run gave::

@@ -17,8 +17,9 @@ commit 6bac792, release-2 at 1495b67), rebuilt it from RTL to GDS with the
 same routed DEF, netlist and views both times, and its whole sign-off run
 gave `SIGNOFF PASS`
 (27 checks). `make signoff` has not yet run through in one piece: in
-release-2 its top line was stopped by hand in synthesis, since it would
-have ended after the session (runs/signoff_3.rst). Built stage by stage,
+release-2 its top line was stopped by hand in synthesis, with about
+4 h 30 min still to go, to leave the machine to run top-route-3
+(runs/signoff_3.rst). Built stage by stage,
 the top `murrelet_pa` is routed to GDS with its ECO stage (runs
 top-route-3 and top-eco-3) and has the misses listed in `signoff/pending`.
 The RTL is frozen (doc/plan.rst, section 11.1), and the outline that puts
