@@ -40,3 +40,10 @@ first outline the same stage was at 0.0 ps and the routed tile then needed
 an ECO of 8 to 9 threshold swaps, so a larger ECO or more repair at this
 stage is to be expected. Detailed routing, the ECO, the views and the top
 on the smaller die were not run.
+
+A detailed route on this outline was then started from the same global
+route, on 8 threads beside other runs. Its first pass ended with 9,477
+violations, against 9,466 for the first outline in release-1 and
+release-2, and it was stopped during its second pass to free the machine.
+No routed figure of the 52% outline exists yet.
+
