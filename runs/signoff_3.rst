@@ -121,3 +121,20 @@ of hold at FF in func mode. Its first run on these layouts failed setup by
 SDC's func-mode exception names the tiles' ``scan_in`` pins, which in the
 flat netlist are hierarchical pins that end no path, so flat timing now
 gives the same exception through them.
+
+3 A second round of the ECO stage
+=================================
+
+The ECO stage was run once more on top-eco-3's routed top (variant eco2,
+on 6 threads, as a trial). On the routed parasitics it found the store-
+and load-stream gates that top-eco-3 had moved still late by 16 to 25 ps,
+and moved them again. The stage picks the earlier net by its driver's
+output arrival and leaves out the wire from that driver to the gate, which
+reaches 80 um, so each move falls about 20 ps short of its aim. It then
+needed 43 hold buffers, left -17.9 ps of setup in its own timing, and
+routed the whole top again.
+
+Its detailed routing had not ended when this record was written, so the
+round has no sign-off figures. The moves that fall short are a weakness
+of the stage as committed.
+
