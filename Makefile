@@ -112,10 +112,13 @@ signoff-tile-build:
 signoff-tile-checks:
 	$(MAKE) -j1 -k signoff-tile scan-in-loads scan-tile clock-tile tile-utilization
 
+# The top's checks that read only the databases run beside its sign-off;
+# the clock report reads the parasitics that sign-off extracts.
 signoff-top-line:
 	$(MAKE) -j1 -C flow murrelet_pa-final PA_TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
 	$(MAKE) -j1 -C flow murrelet_pa-eco PA_TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
-	$(MAKE) -j1 -k signoff-top scan-top xcheck-signoff channel-width slvt-share clock-top
+	rc=0; $(MAKE) -j5 -k signoff-top scan-top xcheck-signoff channel-width slvt-share || rc=1; \
+	  $(MAKE) -j1 clock-top || rc=1; exit $$rc
 
 OWN_CHECKS := scan-in-loads scan-tile scan-top xcheck-signoff flat-timing tile-utilization channel-width \
               slvt-share clock-tile clock-top
@@ -129,7 +132,7 @@ signoff-tile:
 	$(SIGNOFF) run $(TILE) -j 8 --out build/signoff/pa_tile
 
 signoff-top:
-	$(SIGNOFF) run $(TOP) -j 8 --out build/signoff/murrelet_pa
+	$(SIGNOFF) run $(TOP) -j 10 --out build/signoff/murrelet_pa
 
 scan-tile:
 	$(PYTHON) scripts/scan_sim/run.py --level pa_tile --odb $(TILE_ODB) --out $(OWN)/scan_pa_tile

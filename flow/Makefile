@@ -12,9 +12,10 @@ BUILD_ROOT    := $(PROJECT_ROOT)/build/flow
 OPENROAD      ?= openroad
 
 # A fixed thread count for each level, so that a run repeats on any machine.
-# The top's detailed routing is most of its run, and it gets more threads.
+# The top's routing and ECO are most of its run and, in make signoff, start
+# after the tile's checks have ended, so the top takes 14 of the 15 cores.
 NUM_CORES         := 8
-murrelet_pa_CORES := 10
+murrelet_pa_CORES := 14
 
 # The platform's list bars SDF* and ICG*, which scan and clock gating need,
 # and leaves DFFHQx4, which has no scan twin. Given here on make's command
