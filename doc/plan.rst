@@ -561,11 +561,25 @@ SRAM halo          2 um
 --------------------------
 
 The RTL is frozen at the state that was routed in run tile-route-2. Later
-RTL changes need a reason from a report, a review or a failing test. One
-such change has been made: the pipeline checks of both levels arm only
-after eight cycles of reset, because gate-level runs from random starts
-fired them before reset. Synthesis drops these checks, so the netlists are
-unchanged.
+RTL changes need a reason from a report, a review or a failing test. Three
+such changes have been made:
+
+* The pipeline checks of both levels arm only after eight cycles of reset,
+  because gate-level runs from random starts fired them before reset.
+  Synthesis drops these checks, so the netlists are unchanged.
+* The store stream's output multiplexer takes each quarter of ``st_data``
+  from its own copy of the read index. Sign-off of run top-eco-3 reported
+  ``st_data`` 18.9 ps over its output budget, on paths where one index
+  register drove all 128 bits through buffers of fanout 39 and 43. The
+  copies count with the index, so the ports see no change.
+* The load stream's skid registers are clocked whenever ``ld_ready`` is
+  high, not only when a beat is taken. Their clock gate's enable then
+  comes from registers, not from ``ld_valid`` through its 375 ps input
+  budget. In run top-eco-3 that enable's setup slack limited how far the
+  ECO stage could move the gate earlier, and the skid registers were
+  clocked 69.2 ps from the other port registers against a limit of
+  46.9 ps. Without a beat the skid is empty or emptied in that cycle, so
+  what it loads is never read.
 
 The outline is set by the routed tile. Its cells take 3,680 um2 after
 routing, so a core of 7,077 um2 holds them at 52%. The core is 1,557 sites

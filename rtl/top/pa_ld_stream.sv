@@ -161,9 +161,15 @@ module pa_ld_stream (
     end
   end
 
+  // The skid registers load whenever the port is ready. A beat is then taken
+  // only if ld_valid is high, and without one the skid is empty or being
+  // emptied in this cycle, so what it loads is never read. The gate's enable
+  // thus comes from registers alone and not from ld_valid, whose input
+  // budget left the gate too little setup slack to be clocked as early as
+  // the other port registers.
   cell_clock_gate u_skid_gate (
     .clock       (core_clk),
-    .enable      (beat_take),
+    .enable      (ld_ready),
     .scan_en     (scan_en),
     .gated_clock (skid_clock)
   );

@@ -42,6 +42,7 @@ module pa_st_stream (
   logic [7:0]          entry_valid;
   logic [127:0]        entry [8];
   logic [2:0]          read_index;
+  logic [3:0][2:0]     read_copy;
 
   // ==========================================================================
   // Beat pipelines
@@ -123,7 +124,6 @@ module pa_st_stream (
   // ==========================================================================
 
   assign st_valid = ~core_rst & entry_valid[read_index];
-  assign st_data  = entry[read_index];
   assign fifo_pop = st_valid & st_ready;
 
   always_ff @(posedge core_clk) begin
@@ -132,6 +132,22 @@ module pa_st_stream (
     end else if (fifo_pop) begin
       read_index <= read_index + 3'd1;
     end
+  end
+
+  // Each quarter of st_data takes its select from a copy of the read index,
+  // since one index register drove all 128 bits of the output multiplexer
+  // through buffers of fanout 40 and missed the output budget by 18.9 ps.
+  // The copies count with read_index and always equal it.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : read_quarter
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        read_copy[quarter] <= 3'd0;
+      end else if (fifo_pop) begin
+        read_copy[quarter] <= read_copy[quarter] + 3'd1;
+      end
+    end
+
+    assign st_data[quarter * 32 +: 32] = entry[read_copy[quarter]][quarter * 32 +: 32];
   end
 
   always_ff @(posedge core_clk) begin
