@@ -162,9 +162,11 @@ set_dont_use {SDFH* DLL* ICG*}
 
 # Slew is judged in every mode, but the resizer skips a net that case
 # analysis holds constant, so scan_en is left free while its tree is
-# repaired.
+# repaired. It aims 10% under the limit: repaired to the limit on the
+# router's estimate, three SE pins of the scan_en tree came to 330 ps once
+# routed, against 320.
 unset_case_analysis [get_ports scan_en]
-repair_design -verbose
+repair_design -slew_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -177,13 +179,19 @@ set_case_analysis 0 [get_ports scan_en]
 # parasitics they were clocked 90 ps after the mean of the port registers.
 # Here, on the routed parasitics, a gate whose registers are clocked more
 # than 15 ps after the mean of the band's registers takes its clock from an
-# earlier net of the band's free tree: the one whose driver's output is
-# nearest the arrival that the gate needs, among those within 80 um of it,
-# and never by more than its enable's setup slack less 10 ps.
-# A gate whose registers are clocked more than 15 ps before the mean gets a
-# delay buffer in front of it.
+# earlier net of the band's free tree, and never by more than its enable's
+# setup slack less 10 ps. A net's arrival at the gate is judged at its load
+# pin nearest the gate, which must lie within 30 um, plus 0.1 ps for each um
+# beyond it; the net's driver must lie within 80 um. The timer still reads
+# the routed SPEF after the move, which has no wire to the moved pin, so the
+# move looks about 20 ps better than it is: on top-route-3 a second round
+# found the moved gates 16 to 25 ps late, and hold behind them is given a
+# larger margin below. A gate whose registers are clocked more than 15 ps
+# before the mean gets a delay buffer in front of it.
 set gate_limit 15.0
 set gate_reach [expr {80 * [$block getDbUnitsPerMicron]}]
+set gate_load_reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set gate_wire_ps 0.1
 set gate_cell  BUFx4f_ASAP7_75t_L
 
 proc eco_driver {net} {
@@ -198,6 +206,24 @@ proc eco_driver {net} {
 proc eco_centre {term} {
   set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The input pin of a net nearest a point, and its distance in database units
+proc eco_nearest_load {net x y} {
+  set best NULL
+  set best_distance 1e18
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [eco_centre $term] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $term
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
 }
 
 proc eco_mean_arrival {pin_names} {
@@ -252,6 +278,7 @@ if {[llength $band_pins] == 0 || [dict size $gate_pins] == 0} {
 }
 
 set gate_nets  [dict create]
+set moved_insts [dict create]
 set gate_moves 0
 set gate_delays 0
 set band_mean [eco_mean_arrival $band_pins]
@@ -285,7 +312,14 @@ dict for {gate pins} $gate_pins {
       if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach} {
         continue
       }
-      set error [expr {abs([get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise] - $target)}]
+      lassign [eco_nearest_load $net $gate_x $gate_y] load distance
+      if {$load eq "NULL" || $distance > $gate_load_reach} {
+        continue
+      }
+      set load_pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set arrival [expr {[get_property $load_pin arrival_max_rise] +
+                         $gate_wire_ps * $distance / [$block getDbUnitsPerMicron]}]
+      set error [expr {abs($arrival - $target)}]
       if {$error < $best_error} {
         set best $net
         set best_error $error
@@ -299,6 +333,9 @@ dict for {gate pins} $gate_pins {
     $clock_pin connect $best
     dict set gate_nets [$old_net getName] 1
     dict set gate_nets [$best getName] 1
+    foreach pin $pins {
+      dict set moved_insts [regsub {/[^/]+$} $pin ""] 1
+    }
     incr gate_moves
     utl::info FLW 967 [format "eco: gate %s late by %.1f ps, moved %.1f ps earlier from %s to %s" \
       $gate $offset $shift [$old_net getName] [$best getName]]
@@ -309,6 +346,9 @@ dict for {gate pins} $gate_pins {
     $new_net setSigType CLOCK
     dict set gate_nets [$old_net getName] 1
     dict set gate_nets [$new_net getName] 1
+    foreach pin $pins {
+      dict set moved_insts [regsub {/[^/]+$} $pin ""] 1
+    }
     incr gate_delays
     utl::info FLW 967 [format "eco: gate %s early by %.1f ps, delay buffer on %s" \
       $gate [expr {-$offset}] [$new_net getName]]
@@ -378,6 +418,66 @@ utl::info FLW 968 [format "eco: %d delay buffers in front of tile zones; zones' 
   $zone_delays [join [lmap value $arrivals {format %.1f $value}] " "]]
 
 # ----------------------------------------------------------------------------
+# Buffers without loads
+# ----------------------------------------------------------------------------
+
+# A gate that moved can leave the buffers that fed it, a delay buffer of the
+# tree or a far-sink buffer, with no load. They are removed, and the nets
+# that they drove with them; removing one can leave its driver without load
+# in turn. Only nets that had loads in the routed top count, so the tree's
+# dummy loads, whose outputs are open, stay.
+proc eco_load_count {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads [llength [$net getBTerms]]
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set unloaded 0
+for {set round 0} {$round < 8} {incr round} {
+  set removed {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set input  [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set output_name [[$output getNet] getName]
+    if {![dict exists $before_nets $output_name] || [llength [dict get $before_nets $output_name]] < 2 ||
+        [eco_load_count [$output getNet]] > 0} {
+      continue
+    }
+    lappend removed $inst
+  }
+  foreach inst $removed {
+    set output_net [[$inst findITerm Y] getNet]
+    set input_net  [[$inst findITerm A] getNet]
+    utl::info FLW 969 "eco: [$inst getName] drives no load and is removed"
+    if {$input_net ne "NULL"} {
+      dict set gate_nets [$input_net getName] 1
+    }
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL"} {
+      dict set gate_nets [$output_net getName] 1
+      odb::dbNet_destroy $output_net
+    }
+  }
+  incr unloaded [llength $removed]
+  if {[llength $removed] == 0} {
+    break
+  }
+}
+utl::info FLW 969 "eco: $unloaded buffers without loads removed"
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 
@@ -394,40 +494,109 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # that the endpoint still misses, and never ahead of an SRAM or a tile. A pin
 # gets one only while its setup slack keeps 40 ps beyond the margin, about
 # one buffer's delay at SS. The margin of 10 ps covers the change of every
-# wire when the top is routed again below.
-set hold_margin 10.0
-set hold_cell   BUFx2_ASAP7_75t_R
+# wire when the top is routed again below. The registers of a gate that
+# moved or took a delay buffer above get 25 ps: their clock wires are new,
+# and the router's estimate of them was up to 20 ps off the routed top. An
+# output port gets its buffer between its driver and the port.
+set hold_margin       10.0
+set hold_margin_moved 25.0
+set hold_cell         BUFx2_ASAP7_75t_R
 
-for {set round 0} {$round < 4} {incr round} {
-  # Path ends are gone once the netlist changes, so the pins are named first.
-  set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin \
-                              -group_path_count 1000 -endpoint_path_count 1] {
-    get_full_name [$path pin]
-  }]
-  set inserted 0
-  foreach name $endpoints {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      utl::warn FLW 953 "eco: hold at port $name left alone"
-      continue
+proc eco_hold_rounds {mode} {
+  global hold_margin hold_margin_moved hold_cell setup_margin moved_insts
+  set total 0
+  for {set round 0} {$round < 4} {incr round} {
+    # Path ends are gone once the netlist changes, so the pins are named first.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin_moved \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set name [get_full_name [$path pin]]
+      set slack [get_property $path slack]
+      if {$slack < $hold_margin ||
+          [dict exists $moved_insts [regsub {/[^/]+$} $name ""]] ||
+          ($mode eq "shift" && [get_ports -quiet $name] ne "")} {
+        lappend endpoints $name
+      }
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock]} {
-      utl::warn FLW 953 "eco: hold at macro pin $name left alone"
-      continue
+    set inserted 0
+    foreach name $endpoints {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set port [get_ports -quiet $name]
+        if {$port eq "" || [get_property $port direction] ne "output"} {
+          utl::warn FLW 953 "eco: $mode hold at $name left alone"
+          continue
+        }
+        if {$mode ne "shift"} {
+          utl::warn FLW 953 "eco: $mode hold at port $name left alone"
+          continue
+        }
+        if {[get_property $port slack_max] < $setup_margin + 40} {
+          utl::warn FLW 953 "eco: $mode hold at port $name left alone, its setup slack is short"
+          continue
+        }
+        # The net is found through its driver's pin, since a port gives no
+        # net to get_nets.
+        set port_net [[[ord::get_db_block] findBTerm $name] getNet]
+        set driver [eco_driver $port_net]
+        if {$driver eq "NULL"} {
+          utl::warn FLW 953 "eco: $mode hold at port $name left alone, its net has no driver"
+          continue
+        }
+        set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $driver_pin] \
+          -buffer_name eco_port_buffer -net_name eco_port_net
+        incr inserted
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock]} {
+        utl::warn FLW 953 "eco: $mode hold at macro pin $name left alone"
+        continue
+      }
+      if {$mode eq "shift" && [get_property $pin lib_pin_name] ne "SI" &&
+          ![string match DLL* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[get_property $pin slack_max] < $setup_margin + 40} {
+        utl::warn FLW 953 "eco: $mode hold at $name left alone, its setup slack is short"
+        continue
+      }
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_buffer -net_name eco_hold_net
+      incr inserted
     }
-    if {[get_property $pin slack_max] < $setup_margin + 40} {
-      utl::warn FLW 953 "eco: hold at $name left alone, its setup slack is short"
-      continue
+    utl::info FLW 954 "eco: $mode hold round $round, [llength $endpoints] endpoints under their margin, $inserted buffers"
+    incr total $inserted
+    if {$inserted == 0} {
+      break
     }
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_buffer -net_name eco_hold_net
-    incr inserted
   }
-  utl::info FLW 954 "eco: hold round $round, [llength $endpoints] endpoints under $hold_margin ps, $inserted buffers"
-  if {$inserted == 0} {
-    break
-  }
+  return $total
 }
+
+set hold_func [eco_hold_rounds func]
+
+# Shift mode, read over the func mode once func's exceptions between the
+# two clocks (a bound on setup, no hold) are taken back: reading the file
+# again makes the clocks again and holds scan_en at 1, but keeps every
+# exception already set, and with func's hold exceptions kept the paths
+# from fabric-clocked chain ends to scan_out were not timed here. Only the
+# scan paths are repaired in shift, at SI pins, lockup latches and the
+# scan_out ports; a D pin's hold differs from func's by the 2 ps of
+# uncertainty that the func rounds cover. A port's reference register is
+# chosen from both corners' arrivals here and at each corner alone in
+# sign-off, which moved the required time by 11 ps on the top that showed
+# the port misses, so ports take the larger margin. Func mode is then read
+# again over shift, which sets its exceptions again.
+unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+unset_path_exceptions -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set ::SIGNOFF_MODE shift
+read_sdc $::env(CONSTRAINTS_FILE)
+report_worst_slack -min
+set hold_shift [eco_hold_rounds shift]
+set ::SIGNOFF_MODE func
+read_sdc $::env(CONSTRAINTS_FILE)
+utl::info FLW 954 "eco: $hold_func hold buffers in func, $hold_shift in shift"
 
 report_tns
 report_wns

@@ -13,18 +13,18 @@ gating.
 
 The design is **not signed off**. The tile `pa_tile` is: `make signoff`,
 run from clean clones in a shell with an empty environment (release-1 at
-commit 6bac792, release-2 at 1495b67), rebuilt it from RTL to GDS with the
-same routed DEF, netlist and views both times, and its whole sign-off run
-gave `SIGNOFF PASS`
-(27 checks). `make signoff` has not yet run through in one piece: in
-release-2 its top line was stopped by hand in synthesis, with about
-4 h 30 min still to go, to leave the machine to run top-route-3
-(runs/signoff_3.rst). Built stage by stage,
-the top `murrelet_pa` is routed to GDS with its ECO stage (runs
-top-route-3 and top-eco-3) and has the misses listed in `signoff/pending`.
-The RTL is frozen (doc/plan.rst, section 11.1), and the outline that puts
-the routed tile at 52% is stated there. Both layouts still have the first
-outline, so the tile's routed utilization is 47.3%.
+commit 6bac792, release-2 at 1495b67, release-3 at 76a3ea4), rebuilt it
+from RTL to GDS with the same routed DEF, netlist and views each time, and
+its whole sign-off run gave `SIGNOFF PASS` (27 checks). Release-3 is the
+first `make signoff` started at the beginning of a session so as to run
+through in one piece; its top line was still running when this was
+written (runs/signoff_4.rst). Built stage by stage, the top `murrelet_pa`
+is routed to GDS with its ECO stage (runs top-route-3 and top-eco-3) and
+has the misses listed in `signoff/pending`. The RTL is frozen
+(doc/plan.rst, section 11.1), with three later changes made for reports,
+and the outline that puts the routed tile at 52% is stated there. Both
+layouts still have the first outline, so the tile's routed utilization is
+47.3%.
 
 ## Targets and results
 
@@ -64,16 +64,27 @@ they are estimates.
 Every failing item of the top's sign-off run and of the project's own
 checks stands in `signoff/pending` with its figure and cause. The main ones:
 
-* `make signoff` has not run through in one piece. It takes about
-  6 h 30 min on this machine (tile line 2 h 45 min, then the top with its
-  ECO stage, sign-off and flat timing), and release-2's top line was
-  stopped to leave the machine to top-route-3.
-* The top misses hold by up to 12.5 ps on scan hops between store-stream
-  entries whose gates the ECO stage moved, and by 31.9 ps at `scan_out` in
-  shift mode, which the ECO stage does not time; setup misses by 7.6 ps at
-  four SRAM write-data pins and by 18.9 ps at `st_data`.
-* The load skid registers are clocked 69 ps after the mean of the core
-  port registers (limit 46.9 ps).
+* `make signoff` has not yet been seen to run through in one piece. It
+  takes about 6 h on this machine (tile line 2 h 45 min, then the top with
+  its ECO stage, sign-off and flat timing); release-3 was started for it.
+* The top's misses of top-eco-3 stand: hold by up to 12.5 ps on scan hops
+  into store-stream entries whose gates the ECO stage moved, 31.9 ps at
+  `scan_out` in shift mode, setup by 7.6 ps at four SRAM write-data pins
+  and 18.9 ps at `st_data`, and the load skid registers 69 ps from the
+  mean of the core port registers (limit 46.9 ps).
+* Their causes (runs/top_eco_4.rst): the ECO stage times a moved gate on
+  the routed SPEF, which has no wire to its new pin, so each move looked
+  about 20 ps better than it was and the registers behind it got too
+  little hold repair. Splicing the router's estimate into the SPEF
+  showed what the moves really gain, but the resizer then stopped
+  (EST-0104), so that is not yet in the stage. The stage now removes the
+  buffers that moves leave without loads, gives registers behind moved
+  gates 25 ps of hold margin, aims slew repair 10% under the limit (the
+  data-slew miss is gone in trial top-eco-4), and times the `scan_out`
+  ports in its shift-mode hold phase. The RTL now gives `st_data` four
+  copies of its read index and clocks the skid registers on `ld_ready`;
+  to global route that took the top from -49.9 to -11.2 ps, and it has
+  not yet been routed.
 * The routed tile is at 47.3%, not 52%. Plan 11.1 gives the outline for
   52%; run tile-grt-52 routes it globally without overflow at -24.3 ps, and
   neither level has been built on it to GDS.
@@ -125,8 +136,8 @@ top's exception at the tiles' `scan_in` pins (`make scan-in-loads`), scan
 shift simulation through every chain, the four-state simulation, flat
 timing across the hierarchy, routed tile utilization, channel width, SLVT
 share and clock reports. The tile's checks run while the top is built. In
-a clean clone the tile line took 2 h 45 min (runs/signoff_2.rst). The top
-took about 2 h to route on 10 threads and its ECO stage about 1 h 10 min
-(runs/signoff_3.rst); the command has not yet run through in one piece.
+a clean clone the tile line took 2 h 45 min (runs/signoff_2.rst); the
+top then runs on 14 threads, and its checks that read only the databases
+run beside its sign-off (runs/signoff_4.rst).
 `scripts/probes/clock_pin_slew.tcl` measures clock-pin slew at TT on any
 stage's database; it is a measurement, not a check.

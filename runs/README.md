@@ -34,6 +34,8 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | cts-trial-a..c | murrelet_pa | clock tree again on top-route-2's placement: leaves moved, clusters of 12 in 20 um, far registers buffered; judged by placement estimate | - | - | - | - | - | - | - | top_clock_3.rst |
 | top-route-3 | murrelet_pa | new clock tree, global and detailed route, finish | -14.7 (flow's finish) | -123.9 | -11.6 (flow's finish) | 0 | 0 router violations | 2,607 | 22,308 | top_clock_3.rst |
 | top-eco-3 | murrelet_pa | ECO stage with the whole top routed again: 187 LVT swaps, gates and tile zones balanced, 310 hold buffers, whole top routed again; whole sign-off run | -18.9 (sign-off, st_data outputs; -7.6 at registers) | - | -10.5 func FF, -31.9 shift FF at scan_out | 0 | 0 router violations | - | - | signoff_3.rst |
+| top-eco-4 | murrelet_pa | ECO stage trial on top-route-3 (6 threads): gates judged at their nearest load, unloaded buffers removed, 25 ps hold margin behind moved gates, a shift-mode hold phase, slew 10% under the limit; slack, clocks and electrical of sign-off | -11.1 at registers, -19.0 at st_data | - | -10.7 func FF, -12.7 shift FF, -18.4 shift FF at scan_out | 0 | 0 router violations | - | - | top_eco_4.rst |
+| top-grt-5 | murrelet_pa | RTL with copies of the store read index and the skid gate on ld_ready, to global route (4 threads) | -11.2 (SRAM write data) | -44.5 | +3.2 after the tree | 0 | - | - | 17,361 at global route | top_eco_4.rst |
 
 Pictures: `pa_tile_placed.png` (tile-place-1, cells coloured by unit),
 `murrelet_pa_placed.png` (top-place-2), `pa_tile_routed.png` (tile-route-2)
