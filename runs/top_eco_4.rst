@@ -126,8 +126,9 @@ before legalization, with both taken back:
 * the func hold phase added 287 buffers, as in top-eco-4;
 * the shift phase found the worst hold at -16.9 ps and added 52 buffers
   in four rounds, 23 of them between ``scan_out`` drivers and their ports;
-* all 16 ``scan_out`` ports then had 25.4 to 41.4 ps of hold in shift, on
-  the estimate (the four ports not listed met before the phase).
+* the 15 ``scan_out`` ports in the probe's report then had 25.4 to
+  41.4 ps of hold in shift, on the estimate; ``scan_out[3]`` was not in
+  that report, and was not looked at further.
 
 That is the committed stage. It has not been run through legalization,
 routing and sign-off.
