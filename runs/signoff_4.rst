@@ -40,5 +40,23 @@ utilization check failed at 47.30% against 52%.
 3 Top line
 ==========
 
-The top's flow started at about 02:38 on release-3's tile views. Its
-detailed routing began at 03:05.
+The top's flow ran on release-3's tile views on 14 threads: synthesis
+ended at 02:40, placement at 02:48, the clock tree at 02:54, global
+routing at 03:03 and detailed routing at 03:47 (6,614, 770, 592, 10, 1, 0
+violations), the final report at 03:51. Its routed DEF equals that of run
+top-route-3 byte for byte, which was routed on 10 threads from the same
+commit's flow and the same tile views. The ECO stage (commit be74d33's)
+took 03:51 to 04:39, with the same 187 swaps, 327 added cells and routing
+passes as top-eco-3 (6,575, 847, 497, 7, 2, 2, 0), and its final database
+equals top-eco-3's byte for byte. The report and GDS were made by 04:42.
+
+The top's database checks ran beside its sign-off run: scan shift passed
+through all 16 chains (1,779 to 1,785 flip-flops).
+
+The top's whole sign-off run started at 04:42. At 05:21 every check but
+``drc`` had ended with the results of top-eco-3 (runs/signoff_3.rst):
+``slack``, ``clocks`` and ``electrical`` open on the rows of
+``signoff/pending``, and all others passed, mutants included. The
+channel-width, SLVT-share (0.92% and 7.34%) and four-state checks passed
+beside it. ``drc``, the top's clock report and flat timing were still
+running when this part of the record was written.

@@ -9,7 +9,7 @@ dot products of one- to eight-bit two's-complement operands and is built to
 close at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C, with full scan and clock
 gating.
 
-![routed top level, run top-eco-3](runs/murrelet_pa_routed.png)
+![routed top level, run release-3 (equal to top-eco-3)](runs/murrelet_pa_routed.png)
 
 The design is **not signed off**. The tile `pa_tile` is: `make signoff`,
 run from clean clones in a shell with an empty environment (release-1 at
@@ -30,10 +30,11 @@ layouts still have the first outline, so the tile's routed utilization is
 
 The table gives each target against the latest measurement, with the run
 that made it (`runs/README.md` lists the runs; `runs/signoff_1.rst` to
-`runs/signoff_3.rst` the sign-off runs). Tile figures are from run
-release-2 (`make signoff` in a clean clone of commit 1495b67, the same
-layout as release-1), top figures from run top-eco-3 (top-route-3 at
-commit d7197be with the ECO stage of be74d33, signed off at ac1e455's SDC)
+`runs/signoff_4.rst` the sign-off runs). Tile figures are from runs
+release-2 and release-3 (`make signoff` in clean clones of commits 1495b67
+and 76a3ea4, the same layout as release-1), top figures from run top-eco-3
+(top-route-3 at commit d7197be with the ECO stage of be74d33, signed off at
+ac1e455's SDC), whose final database release-3 rebuilt byte for byte,
 unless named. Figures of the top rest on the typical-only SRAM model, so
 they are estimates.
 
