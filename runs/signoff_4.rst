@@ -53,10 +53,24 @@ equals top-eco-3's byte for byte. The report and GDS were made by 04:42.
 The top's database checks ran beside its sign-off run: scan shift passed
 through all 16 chains (1,779 to 1,785 flip-flops).
 
-The top's whole sign-off run started at 04:42. At 05:21 every check but
-``drc`` had ended with the results of top-eco-3 (runs/signoff_3.rst):
-``slack``, ``clocks`` and ``electrical`` open on the rows of
-``signoff/pending``, and all others passed, mutants included. The
-channel-width, SLVT-share (0.92% and 7.34%) and four-state checks passed
-beside it. ``drc``, the top's clock report and flat timing were still
-running when this part of the record was written.
+The top's whole sign-off run (04:42 to 05:30) gave::
+
+    SIGNOFF OPEN murrelet_pa (not signed off): 26 passed; open: slack,
+    clocks, electrical, record; not applicable: frozen, antenna, rebuilt,
+    faults
+
+Every open item is a row of ``signoff/pending`` with top-eco-3's figure,
+and the figures are top-eco-3's: setup -7.6 ps at four SRAM write-data
+pins, -18.9 ps at 23 ``st_data`` outputs, hold -10.5 ps (func FF) and
+-12.5 ps (shift FF) on store-stream scan hops, -31.9 ps at ``scan_out`` in
+shift at FF, port skew 69.2 ps, 330 ps of data slew on four pins. DRC,
+LVS, IR drop, bench, gate-level runs and mutants passed. Beside it and
+after it the project's checks gave: scan shift through 16 of 16 chains,
+channel width 9.96 um, SLVT share 0.92% and 7.34%, the four-state
+simulation and the top's clock report passed; flat timing failed with
+func SS setup -12.79 ps, func FF hold -10.48 ps and shift FF hold
+-25.38 ps, links 3-4 passing.
+
+The command ended at 05:32 with exit status 2, after 5 h 39 min, having
+run every stage and check of both levels in one piece. Its failures are
+those above and the tile's utilization.

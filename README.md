@@ -15,10 +15,11 @@ The design is **not signed off**. The tile `pa_tile` is: `make signoff`,
 run from clean clones in a shell with an empty environment (release-1 at
 commit 6bac792, release-2 at 1495b67, release-3 at 76a3ea4), rebuilt it
 from RTL to GDS with the same routed DEF, netlist and views each time, and
-its whole sign-off run gave `SIGNOFF PASS` (27 checks). Release-3 is the
-first `make signoff` started at the beginning of a session so as to run
-through in one piece; its top line was still running when this was
-written (runs/signoff_4.rst). Built stage by stage, the top `murrelet_pa`
+its whole sign-off run gave `SIGNOFF PASS` (27 checks). In release-3
+`make signoff` ran through in one piece for the first time: 5 h 39 min,
+rebuilding the top to the same databases as runs top-route-3 and
+top-eco-3, and ending with the top's misses and the tile's utilization as
+its failures (runs/signoff_4.rst). Built stage by stage, the top `murrelet_pa`
 is routed to GDS with its ECO stage (runs top-route-3 and top-eco-3) and
 has the misses listed in `signoff/pending`. The RTL is frozen
 (doc/plan.rst, section 11.1), with three later changes made for reports,
@@ -65,9 +66,9 @@ they are estimates.
 Every failing item of the top's sign-off run and of the project's own
 checks stands in `signoff/pending` with its figure and cause. The main ones:
 
-* `make signoff` has not yet been seen to run through in one piece. It
-  takes about 6 h on this machine (tile line 2 h 45 min, then the top with
-  its ECO stage, sign-off and flat timing); release-3 was started for it.
+* `make signoff` takes 5 h 39 min on this machine (release-3: tile line
+  2 h 45 min, top flow 1 h 13 min, ECO stage 51 min, sign-off and flat
+  timing 50 min), so it has to be started at the beginning of a session.
 * The top's misses of top-eco-3 stand: hold by up to 12.5 ps on scan hops
   into store-stream entries whose gates the ECO stage moved, 31.9 ps at
   `scan_out` in shift mode, setup by 7.6 ps at four SRAM write-data pins

@@ -36,7 +36,7 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | top-eco-3 | murrelet_pa | ECO stage with the whole top routed again: 187 LVT swaps, gates and tile zones balanced, 310 hold buffers, whole top routed again; whole sign-off run | -18.9 (sign-off, st_data outputs; -7.6 at registers) | - | -10.5 func FF, -31.9 shift FF at scan_out | 0 | 0 router violations | - | - | signoff_3.rst |
 | top-eco-4 | murrelet_pa | ECO stage trial on top-route-3 (6 threads): gates judged at their nearest load, unloaded buffers removed, 25 ps hold margin behind moved gates, a shift-mode hold phase, slew 10% under the limit; slack, clocks and electrical of sign-off | -11.1 at registers, -19.0 at st_data | - | -10.7 func FF, -12.7 shift FF, -18.4 shift FF at scan_out | 0 | 0 router violations | - | - | top_eco_4.rst |
 | top-grt-5 | murrelet_pa | RTL with copies of the store read index and the skid gate on ld_ready, to global route (4 threads) | -11.2 (SRAM write data) | -44.5 | +3.2 after the tree | 0 | - | - | 17,361 at global route | top_eco_4.rst |
-| release-3 | both | make signoff from a clean clone of 76a3ea4, started at the session's start: tile rebuilt as before, SIGNOFF PASS (27); top routed on 14 threads to the same DEF as top-route-3 and the same ECO database as top-eco-3; whole sign-off and own checks | top as top-eco-3 | - | top as top-eco-3 | 0 | 0 | - | - | signoff_4.rst |
+| release-3 | both | make signoff from a clean clone of 76a3ea4, through in one piece in 5 h 39 min (exit 2): tile rebuilt as before, SIGNOFF PASS (27); top routed on 14 threads to the same DEF as top-route-3 and the same ECO database as top-eco-3, SIGNOFF OPEN (26 passed); own checks | top as top-eco-3 | - | top as top-eco-3 | 0 | 0 | - | - | signoff_4.rst |
 
 Pictures: `pa_tile_placed.png` (tile-place-1, cells coloured by unit),
 `murrelet_pa_placed.png` (top-place-2), `pa_tile_routed.png` (tile-route-2)
