@@ -595,7 +595,7 @@ Tile core          84.078 x 84.24 um, 7,082.7 um2
 Tile die           86.238 x 86.40 um, 7,451.0 um2
 Die                386.952 x 257.968 um, 99,821.2 um2 (3:2)
 Band               91.984 to 165.984 um, 74 um tall
-Keep-out           centre at 277.118 by 116.484 um, 25 x 25 um
+Keep-out           277.118 to 302.118 um by 116.484 to 141.484 um
 =================  ================================================
 
 The routed tile of run tile-route-2 still has the first core (88.344 x

@@ -12,9 +12,11 @@ BUILD_ROOT    := $(PROJECT_ROOT)/build/flow
 OPENROAD      ?= openroad
 
 # A fixed thread count for each level, so that a run repeats on any machine.
-# The top's routing and ECO are most of its run and, in make signoff, start
-# after the tile's checks have ended, so the top takes 14 of the 15 cores.
+# In make signoff the tile is built alone and its detailed route is most of
+# its time, so it takes 12 of the 15 cores. The top's routing and ECO start
+# after the tile's checks have ended, so the top takes 14.
 NUM_CORES         := 8
+pa_tile_CORES     := 12
 murrelet_pa_CORES := 14
 
 # The platform's list bars SDF* and ICG*, which scan and clock gating need,
@@ -102,7 +104,7 @@ pa_tile-final: pa_tile-synth
 # and GDS are made again with the flow's own SDC.
 pa_tile_eco = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pa_tile/config.mk \
-  WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=eco NUM_CORES=$(pa_tile_CORES) \
   DONT_USE_CELLS='$(strip $(DONT_USE_CELLS) $(pa_tile_CELLS))' $(1)
 
 .PHONY: pa_tile-eco
@@ -133,7 +135,7 @@ pa_tile-clean:
 # are no guide.
 view_corner = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pa_tile/config.mk \
-  WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=$(1) NUM_CORES=$(pa_tile_CORES) \
   ABSTRACT_SOURCE=$(2) CORNERS=$(3) do-generate_abstract
 
 # $(call tile_views,VARIANT,STAGE[,SOURCE VARIANT])

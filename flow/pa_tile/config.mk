@@ -45,16 +45,13 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core size for 52% utilization after routing:
-#   synthesized cells, 25,000                  3226 um2
-#   scan flops, 3,261 x 0.0729 um2            +  238 um2
-#   tap and end cells, about 1,130            +   33 um2
-#   growth to routing, 16% (8 to 24%)         x 1.16
-#   at 52%                                    / 0.52  = 7801 um2
-#   core, 1,636 sites by 327 rows               88.344 x 88.29 um = 7800 um2
+# Outline frozen at RTL freeze. The routed cells of run tile-route-2 take
+# 3,680 um2, so a core of 1,557 sites by 312 rows holds them at 52%:
+#   core                              84.078 x 84.24 um = 7,082.7 um2
+#   cells at 52%                      3,680 / 7,082.7   = 51.96%
 # The die adds 1.08 um (4 rows) on every side for pin access.
-export DIE_AREA  = 0 0 90.504 90.45
-export CORE_AREA = 1.08 1.08 89.424 89.37
+export DIE_AREA  = 0 0 86.238 86.40
+export CORE_AREA = 1.08 1.08 85.158 85.32
 
 export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
@@ -67,7 +64,12 @@ export MAX_ROUTING_LAYER  = M6
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY_LB_ADDON = 0.2
+# Every pin is on the band side, so at a target density of 0.59 against 47%
+# of cell area the placer packed the cells into the north four fifths of
+# the core and left a strip along the south edge empty. A target just above
+# the cells' own density spreads them over the whole core, which lowers the
+# local density that the router's pin access sees.
+export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(COMMON_FLOW_DIR)/place_repair.tcl
 
@@ -98,3 +100,7 @@ export HOLD_SLACK_MARGIN = 8
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
+
+# A violation report after each pass, so that the first passes can be read
+# by layer, cell and pin. The other arguments are the flow's own.
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
