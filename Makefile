@@ -30,6 +30,7 @@ help:
 	@echo "make early       signoff --early on the placed tile and the top netlist"
 	@echo "make tile top    each level's flow to GDS"
 	@echo "make signoff     every level from a clean build to GDS, then signoff and the own checks"
+	@echo "make views       hand-off views of both levels, their manifest and read-back check"
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -180,3 +181,9 @@ clock-top:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+include flow/views.mk

@@ -1,0 +1,503 @@
+.. ==========================================================================
+.. integration.rst : murrelet-pa notes for chip integration
+.. ==========================================================================
+
+===============================
+murrelet-pa integration notes
+===============================
+
+1 Design
+========
+
+``murrelet_pa`` is placed once on the chip as a hard block. It holds eight
+instances of the hardened partition ``pa_tile`` in two rows and, in the
+band between them, nine ``fakeram_256x64`` SRAMs and the top's own logic.
+Its ports and registers are given in *murrelet-pa interface*, section 1,
+and its function in *murrelet-pa specification*. The macro instances are
+listed below.
+
+=================================  ====================  ====================
+Instance                           Cell                  Function
+=================================  ====================  ====================
+``u_tile_0`` to ``u_tile_7``       ``pa_tile``           64 PEs each
+``u_feeder_N.u_sram.u_macro``      ``fakeram_256x64``    buffer SRAM of tile N
+``u_seq.u_sram.u_macro``           ``fakeram_256x64``    instruction SRAM
+=================================  ====================  ====================
+
+Every figure below names the run that made it. Release-3 is the last
+``make signoff`` from a clean clone. It rebuilt the tile as in release-2
+and the top to the same final database as run top-eco-3. Figures of the
+top rest on the typical-only SRAM view and are estimates. Both layouts of
+release-3 still have the first outline (section 3.1).
+
+2 Views
+=======
+
+``make views`` builds the hand-off set from the final databases of both
+levels. The set is listed below.
+
+=============  ===========================  =================================================
+Level          View                         Contents
+=============  ===========================  =================================================
+pa_tile        LEF abstract                 outline, signal pins, M6 supply pins, blockages
+pa_tile        Liberty, SS and FF           timing of the routed tile after its ECO stage
+pa_tile        GDS                          routed tile
+pa_tile        netlist                      final Verilog netlist
+pa_tile        SPEF, SS and FF              extracted parasitics of the routed tile
+pa_tile        SDC, func and shift          the tile's constraints in each mode
+murrelet_pa    netlist                      top, with tiles and SRAMs as cells
+murrelet_pa    GDS                          top, with the tile GDS merged
+murrelet_pa    LEF                          outline, signal pins, M9 supply pins, blockages
+murrelet_pa    SPEF, SS and FF              parasitics of the top's own nets
+murrelet_pa    SDC, func and shift          the top's constraints in each mode
+=============  ===========================  =================================================
+
+The kit gives no layout for ``fakeram_256x64``, so the top GDS holds each
+SRAM as an empty cell. The chip merges the layout of the SRAM that replaces
+it and runs DRC and LVS again over it. Sign-off of release-3 traced the top
+to the SRAMs' LEF pins only.
+
+3 Outline and pins
+==================
+
+3.1 Outline
+-----------
+
+The outline was fixed at RTL freeze (*murrelet-pa specification*, section
+11.1) and is given below. The tile die is sized so that the routed tile
+is at 52%. The top's width is four tile dies, three 10 um channels and
+6 um at each edge, and its height is two thirds of the width.
+
+=================  =====================================  =====================================
+Item               Frozen outline                         Release-3 layout (first outline)
+=================  =====================================  =====================================
+Tile die           86.238 x 86.40 um                      90.504 x 90.45 um
+Top die            386.952 x 257.968 um                   404.016 x 269.344 um
+Band               91.984 to 165.984 um                   97.672 to 171.672 um
+Keep-out           277.118 to 302.118 um by               289.916 to 314.916 um by
+                   116.484 to 141.484 um                  122.172 to 147.172 um
+Channels           at most 10 um                          9.96 um
+=================  =====================================  =====================================
+
+The frozen outline has been taken through global route for the tile only
+(run tile-grt-52). Neither level has been built on it to GDS, so the
+positions in section 3.2 and the keep-out of the right-hand column come
+from release-3. The floorplan script ``flow/murrelet_pa/floorplan.py``
+derives the band, the tile rows and the keep-out from the tile's LEF, and
+the frozen column above is what it writes for the tile of the frozen
+outline.
+
+The bottom row holds tiles 0 to 3 from west to east in R0, and the top
+row holds tiles 4 to 7 from east to west in R180. Every SRAM lies in the
+band.
+
+3.2 Pins
+--------
+
+Pins are placed from the data flow by ``flow/murrelet_pa/pins.tcl`` after
+the tiles are placed. They are grouped by interface as below, with the
+positions of release-3.
+
+====================================  ======  =======  ==========================================
+Pins                                  Edge    Layer    Position in release-3
+====================================  ======  =======  ==========================================
+``ld_valid``, ``ld_ready``,           west    M4       y 98.8 to 131.4 um, bottom of the band
+``ld_data``
+``scan_en``, ``scan_in[15:8]``,       west    M4       y 131.6 to 137.7 um, middle of the band
+``scan_out``
+``st_ready``, ``st_valid``,           west    M4       y 138.0 to 170.6 um, top of the band
+``st_data``
+``scan_in[7:0]``                      west    M4       y 13.8 to 91.1 um, level with tile 0's
+                                                       ``scan_in`` pins
+``fabric_rst_n``, AHB-Lite inputs,    south   M5, M7   x 197.5 to 203.1 um, channel between
+``fabric_clk``                                         tiles 1 and 2
+AHB-Lite outputs, ``irq``             south   M5, M7   x 203.2 to 206.4 um, same channel
+``core_rst_n``, ``core_clk``          north   M5       x 201.5 and 202.4 um, channel between
+                                                       tiles 6 and 5
+====================================  ======  =======  ==========================================
+
+The AHB-Lite and clock pins enter at the two channels on the centre line,
+where each clock tree has its root. Channels hold no cells, so the AHB
+wires cross the channel between tiles 1 and 2 unbuffered.
+
+Inside a tile (``flow/pa_tile/floorplan.tcl``) the band side is the north
+edge. Feeder row pins ``fd_wdata[i]`` and ``fd_rdata[i]`` stand on M5 above
+PE column i, and the instruction, sum, reset, scan enable and clock pins
+stand in one group at the middle of that edge. The shift pins are on M4 on
+the west and east edges, 2 um below the core's north side, and
+``scan_in[c]`` (west) and ``scan_out[c]`` (east) stand at the middle of the
+c-th stripe of the core from the south.
+
+3.3 Layers
+----------
+
+The tiles route signals on M1 to M6 and have their supply pins on M6. The
+top routes signals on M1 to M7. M8 and M9 carry only the top's power mesh,
+and M7 straps carry it down to the tiles' M6 pins. The chip routes no
+signal over the block. Over it, the chip may use M8 and M9 only for power,
+by bumps that land on the block's M9 straps (section 5.1). Sign-off of
+release-3 found no net above M6 in the tile and none above M7 at the top.
+
+3.4 Keep-out
+------------
+
+The chip's process and temperature monitor sits in a 25 x 25 um keep-out
+in the band, east of centre, on the line of the channel between tiles 2
+and 3. The block places no cell there and has a routing blockage over it
+on every routing layer. The power grid is cut around it as well, so that
+in release-3 the M9 straps stop 1 um short of its edges and no wire of the
+block, signal or supply, overlaps it. Only the monitor and its own
+connections, which the chip provides, may enter it. The block has no pin
+for the monitor.
+
+4 Clocks, resets and test
+=========================
+
+4.1 Clocks
+----------
+
+The block takes two clocks, which are asynchronous to each other. They are
+given below.
+
+==============  ===========  ===============================================  =================
+Clock           Period       Source                                           Uncertainty
+                                                                              (setup, hold)
+==============  ===========  ===============================================  =================
+``core_clk``    937.5 ps     LPDDR5-6400 data rate divided by six             28 ps, 8 ps
+``fabric_clk``  2.5 ns       the AHB-Lite fabric clock, 400 MHz               75 ps, 10 ps
+==============  ===========  ===============================================  =================
+
+The stream ports are timed against ``core_clk`` at the block's boundary, so
+the chip launches and captures them on ``core_clk`` or a clock in phase with
+it, never on the undivided LPDDR5 clock. The block is timed at SS with 5%
+on-chip variation and at FF. In the ``shift`` mode both clocks run at 10 ns
+from one tester clock, in phase.
+
+The clock reaches the block's registers after the insertion below
+(release-3, estimate). The port budgets of section 4.4 count from the mean
+arrival at the port registers, so the chip adds that insertion when it
+times the paths to and from the block. A dash marks a figure that the run
+did not report.
+
+======================================  ================  ================  ================
+Clock arrival                           SS (ps)           TT (ps)           FF (ps)
+======================================  ================  ================  ================
+``core_clk``, port registers, mean      441.6             338.5             281.1
+``fabric_clk``, port registers, mean    177.8             130.0             104.9
+``core_clk``, tile clock pins           264.0 to 277.7    -                 160.3 to 174.4
+``core_clk``, SRAM clock pins           282.2 to 368.4    -                 155.5 to 221.6
+======================================  ================  ================  ================
+
+4.2 Resets
+----------
+
+Both resets are active low. Their minimum lengths (*murrelet-pa
+specification*, section 2.2) are given below. Both lengths assume that
+both clocks are running.
+
+==================  ===========================================  ============================
+Reset               Timing                                       Minimum length
+==================  ===========================================  ============================
+``core_rst_n``      asynchronous, into a two-stage synchronizer  32 ``core_clk`` cycles and
+                    and a three-stage tree, so the core enters   12 ``fabric_clk`` cycles
+                    and leaves reset five ``core_clk`` edges     (30 ns)
+                    after the pin
+``fabric_rst_n``    AHB-Lite HRESETn, released on a              12 ``fabric_clk`` cycles
+                    ``fabric_clk`` edge, timed as an AHB input   (30 ns)
+==================  ===========================================  ============================
+
+The specification puts no order on the two resets. Either may be asserted
+alone at any time. A core reset leaves the AHB slave serving, and a fabric
+reset leaves a running program going. Asserted together they also return
+``START_PC``, ``LD_DEST`` and ``RING`` to 0. No port takes a transfer while
+the logic behind it is in reset. ``ld_ready`` is low from the first edge of
+a core reset until three edges after it ends, and a core-bound AHB write
+ends with ERROR while the fabric side sees the core in reset. After
+power-up, software therefore polls ``STATUS.CORE_RESET`` until it reads 0
+before the first core-bound write.
+
+4.3 Scan and clock gating
+-------------------------
+
+Every flip-flop is a scan flip-flop. The block has sixteen chains, with
+``scan_en`` common to all. Chain c (0 to 7) runs through chain c of tiles 0
+to 3, and chain 8 + c through chain c of tiles 4 to 7. The band's own
+flip-flops join each chain behind its last tile, so every chain ends at its
+``scan_out`` in the band. The lengths below are those of release-3's
+placement log, where the scan stitch scripts (``flow/common/scan_stitch.tcl``
+in the tile, ``flow/murrelet_pa/scan_stitch.tcl`` at the top) print each
+chain. Each row gives top chains c and 8 + c, whose total is four tile
+chains and the chain's band flip-flops. The scan shift simulation of
+release-3 shifted through all sixteen and read 1,779 to 1,785 flip-flops.
+
+===  ==========  ===========  ============  ===============  ================
+c    Tile chain  Band, c      Total, c      Band, 8 + c      Total, 8 + c
+===  ==========  ===========  ============  ===============  ================
+0    407         151          1,779         151              1,779
+1    408         151          1,783         151              1,783
+2    407         151          1,779         151              1,779
+3    408         149          1,781         151              1,783
+4    408         153          1,785         151              1,783
+5    407         151          1,779         151              1,779
+6    408         151          1,783         151              1,783
+7    408         152          1,784         152              1,784
+===  ==========  ===========  ============  ===============  ================
+
+Each tile chain ends in a negative-level lockup latch (``DLLx1``) ahead of
+its ``scan_out``, because the channels hold no cells and the link to the
+next tile has no other hold margin. In the band, core flip-flops come first
+in each chain and ``fabric_clk`` flip-flops after them, behind a
+negative-level lockup latch, so a chain changes clock at most once in the
+band. Release-3 has 15 such latches.
+
+Shift runs at 100 MHz with ``scan_en`` high, and the longest chain takes
+1,785 shift cycles. ``scan_en`` is static in the ``func`` mode and must be
+held at 0 there. The top's SDC times the links into the tiles' ``scan_in``
+pins in ``shift`` only, which holds because with ``scan_en`` at 0 a
+tile's ``scan_in`` reaches no register (``make scan-in-loads`` shows this
+on the tile's final netlist in every sign-off run).
+
+Clock gates are ASAP7 ``ICGx*`` cells behind the wrapper
+``cell_clock_gate``, with SE on ``scan_en``, so every gate is open in
+shift. Each register-file row has its own gate, enabled when port D or
+port W writes the row. The netlists of release-3 hold 37 gates in each tile
+and 15 in the band.
+
+4.4 Port budgets
+----------------
+
+The budgets of the top's ports are given below, in the ``func`` mode. Each
+delay counts from the mean arrival of its clock at the block's port
+registers (section 4.1). Every input is driven by ``BUFx2_ASAP7_75t_R``
+and every output carries 10 fF. The minimum delay of each is 0. Sign-off
+holds the registers on port paths within 5% of the period of that mean
+(46.9 ps for ``core_clk``).
+
+=========================================  =========  ==============  ================================
+Ports                                      Direction  Clock           Budget
+=========================================  =========  ==============  ================================
+``ld_valid``, ``ld_data``, ``st_ready``    in         ``core_clk``    375 ps input delay
+``ld_ready``, ``st_valid``, ``st_data``    out        ``core_clk``    420 ps output delay
+AHB-Lite inputs, ``fabric_rst_n``          in         ``fabric_clk``  1.25 ns input delay
+``ahb_hreadyout``, ``ahb_hrdata``,         out        ``fabric_clk``  1.25 ns output delay
+``ahb_hresp``, ``irq``
+``scan_en``, ``scan_in``, ``scan_out``     in, out    ``core_clk``    93.75 ps (1.0 ns in ``shift``)
+``core_rst_n``                             in         ``core_clk``    937.5 ps to its synchronizer,
+                                                                      no hold
+=========================================  =========  ==============  ================================
+
+In ``shift`` the streams and the AHB-Lite ports keep these budgets. The
+SDC bounds every crossing between the clocks by ``set_max_delay
+-ignore_clock_latency`` of one core period with hold not checked, and the
+path from ``fabric_rst_n`` into the core's synchronizer by 1.25 ns plus one
+core period. The chip's SDC keeps these exceptions with their reasons.
+
+5 Power
+=======
+
+5.1 Rails and bumps
+-------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, in one domain. The
+top's supply pins are its M9 straps, 1.6 um wide at a pitch of 10.8 um for
+each net, above M8 straps of the same pitch and M7 straps at 8.64 um. Each
+rail is fed only at its bumps. ``flow/murrelet_pa/bumps.py`` lays out one
+square lattice per rail, at most 50 um apart, with the VSS lattice offset
+by half a pitch from the VDD lattice, and writes the pads as source points
+into ``signoff/murrelet_pa.bumps.toml``. The plan of release-3 is given
+below. The lattice is laid out again from the die when the outline changes.
+
+=========================  ====================================================
+Item                       Release-3
+=========================  ====================================================
+Bumps per rail             9 x 6, pitch 44.891 um
+First bump                 VDD at (11.2, 11.2) um, VSS at (33.7, 33.7) um
+Pad                        16 um square on the M9 straps of its rail
+Source points              every 4 um along each strap under a pad,
+                           420 for VDD and 357 for VSS
+=========================  ====================================================
+
+5.2 IR drop
+-----------
+
+The static IR-drop limit of 3% per rail is shared as 0.5% in the tile and
+2.5% at the top, because their drops add. Each SRAM is counted at 3 mW.
+Sign-off takes the bumps as ideal sources, so the drop in the package and
+in the chip's grid above M9 is outside the figures below.
+
+================  =======  ==================  ==================  ==========================
+Level             Limit    VDD                 VSS                 Run
+================  =======  ==================  ==================  ==========================
+``pa_tile``       0.5%     0.413%              0.423%              release-3
+``murrelet_pa``   2.5%     1.421% (9.95 mV)    1.297% (9.08 mV)    release-3, estimate
+================  =======  ==================  ==================  ==========================
+
+5.3 Power on the workload
+-------------------------
+
+Power is taken at TT from the activity of the bench run ``test=workload``
+(2,143.9 ns), without glitch power, since that run has no cell delays. The
+figures of release-3 are given below. The top counts each tile at the
+tile's own figure and each SRAM at what its Liberty view and the 3 mW
+allowance give, so the top's figures are estimates.
+
+==============================================  ===========  ==========================
+Item                                            Power        Run
+==============================================  ===========  ==========================
+``pa_tile``, total                              4.287 mW     release-3
+``murrelet_pa``, total                          95.78 mW     release-3, estimate
+``murrelet_pa``, eight tiles and nine SRAMs     88.66 mW     release-3, estimate
+``murrelet_pa``, own cells (clock 3.14 mW,      7.12 mW      release-3, estimate
+sequential 1.41 mW, combinational 2.57 mW)
+==============================================  ===========  ==========================
+
+6 What the chip must re-check
+=============================
+
+6.1 SRAM timing
+---------------
+
+The kit's ``fakeram_256x64`` has a typical Liberty view only. The SDC
+derates it by 10% early and late in place of the slow and fast corners, so
+every path that touches an SRAM is an estimate. The chip must time the
+block again with the SS and FF views of the SRAM that replaces it, and
+with its layout merged. The tile's ``fd_wdata`` budget of 500 ps assumes
+``rd_out`` valid 218 ps after the SRAM clock (240 ps with the derate). In
+release-3 the worst such path is -7.6 ps of setup at SS into the write
+data of ``u_feeder_3``'s SRAM, and the SRAMs' minimum period is met with
+780.5 ps to spare.
+
+6.2 Margins at the ports
+------------------------
+
+The margins left at the top's ports in release-3 are given below (estimate).
+Setup is read at SS and hold at FF, in the ``func`` mode except for the
+scan ports, which are read in ``shift``.
+
+====================================  ==============  =============  ====================================
+Ports                                 Setup, SS       Hold, FF       Worst path
+====================================  ==============  =============  ====================================
+``ld_valid``, ``ld_data``             +20.6 ps        -3.7 ps        setup at the skid gate's enable,
+                                                                     hold into ``ld_data[64]``'s register
+``st_ready``                          +116.8 ps       +47.1 ps
+``ld_ready``                          +44.4 ps        +122.8 ps
+``st_valid``, ``st_data``             -18.9 ps        +80.6 ps       setup at ``st_data[124]``
+AHB-Lite inputs                       +544.4 ps       +15.6 ps       hold at ``ahb_hwrite``
+``fabric_rst_n``                      +554.6 ps       +120.6 ps
+AHB-Lite outputs, ``irq``             +351.6 ps       +77.7 ps
+``core_rst_n``                        +336.6 ps       not checked    against its one-period bound
+``scan_in`` (``shift``)               +7,967.2 ps     +146.6 ps
+``scan_out`` (``shift``)              +8,631.8 ps     -31.9 ps       ``fabric_clk`` chain ends
+====================================  ==============  =============  ====================================
+
+The margins at the tile's ports, measured against its clock pin in
+release-3, are given below. They need no SRAM view.
+
+====================================  ==============  =============
+Ports                                 Setup, SS       Hold, FF
+====================================  ==============  =============
+``ins_*``, ``rst``, ``scan_en``       +18.4 ps        +13.8 ps
+``fd_wdata``                          +100.1 ps       +12.1 ps
+``sh_*_in``                           +55.2 ps        see 6.3
+``sh_*_out``                          +21.0 ps        +9.9 ps
+``fd_rdata``                          +0.4 ps         +158.6 ps
+``acc_sum``, ``acc_valid``            +28.6 ps        +170.9 ps
+``scan_in`` (``shift``)               +4,691.8 ps     +11.9 ps
+``scan_out`` (``shift``)              +4,551.7 ps     +5,144.4 ps
+====================================  ==============  =============
+
+6.3 Links between tiles
+-----------------------
+
+The shift links between neighbouring tiles are timed across the hierarchy
+by ``scripts/signoff_checks/flat_timing.py``, on the netlists and parasitics
+of both levels. Link 3-4 runs up the east end of the band through
+top-level repeaters, and the others cross a channel. The figures of
+release-3 are given below (estimate). The budget of *murrelet-pa
+specification*, section 12.2, leaves 78 ps on link 3-4.
+
+=========================================  ==============  =============
+Link                                       Setup, SS       Hold, FF
+=========================================  ==============  =============
+Tile 3 to tile 4                           +326.2 ps       +155.9 ps
+Tile 4 to tile 3                           +345.2 ps       +159.9 ps
+Worst of the twelve channel links          +326.0 ps       +124.8 ps
+Scan links between tiles (``shift``)       +4,308.0 ps     +5,156.9 ps
+=========================================  ==============  =============
+
+The worst path of the flat run in ``func`` at SS is -12.8 ps, from tile 3's
+lockup latch on chain 1 to a band flip-flop's SI pin. It carries data only
+in ``shift``, where it has over 4 ns of margin.
+
+The tile's Liberty views serve the top's sign-off, but two of their limits
+hide hold and setup at the tile's ports, so the links are judged by flat
+timing only. The read-back of run views-dev measured both on release-3:
+
+* The views give only the latest clock-to-output delay. The earliest
+  arrival at ``sh_east_out`` is 77.4 ps (SS) and 40.4 ps (FF) sooner, so
+  hold at the neighbouring tile's ``sh_west_in`` timed by the view is
+  optimistic by that much.
+* The top derates the views' delay arcs but not their setup and hold
+  values, so input checks of a tile timed by the view are optimistic by up
+  to 36.9 ps (setup) and 33.4 ps (hold) at SS, and 21.4 ps and 17.6 ps at
+  FF.
+
+A chip that times the block by the views alone must add these figures as
+margin at the tile ports, or time the block flat.
+
+7 Open items and sign-off
+=========================
+
+7.1 Open items
+--------------
+
+The tile is signed off (``SIGNOFF PASS`` with 27 checks in release-3). The
+top is not. Its sign-off in release-3 ended ``SIGNOFF OPEN`` with 26 checks passed,
+and the project's own checks failed on flat timing and the tile's
+utilization. Each miss stands in ``signoff/pending`` with its figure, as
+below. The figures are those of top-eco-3, which release-3 reproduced.
+
+==================================  ==================================================================
+Item                                Figure
+==================================  ==================================================================
+Setup, ``func``                     -7.6 ps at SS, from ``u_bcast_0`` into the write data of
+                                    ``u_feeder_3``'s SRAM, 4 of 6,442 endpoints
+Output setup, ``func``              -18.9 ps at SS, read index to ``st_data``, 23 of 171 outputs
+Hold, ``func``                      -10.5 ps at FF on 22 endpoints, 13 of them scan hops in the
+                                    store stream and the sum counters, and 9 functional paths into
+                                    the load skid and the sum counters, among them the input
+                                    ``ld_data[64]`` at -3.7 ps
+Hold, ``shift``                     -12.5 ps at FF, the same paths, 38 endpoints
+Output hold, ``shift``              -31.9 ps at FF, ``fabric_clk`` chain ends to ``scan_out``,
+                                    7 of 171 outputs
+Port-register skew, ``core_clk``    load skid registers 69.2 ps from the mean at SS (limit 46.9 ps),
+                                    7 of 1,204 over
+Slew                                330 ps against 320 ps at the SE pin of
+                                    ``u_cdc.fabric_reset_held`` and its buffer, 4 pins
+Record                              figures of top-eco-3 differ from those recorded for top-route-1
+Flat timing                         ``func`` setup -12.8 ps at SS, ``func`` hold -10.5 ps and
+                                    ``shift`` hold -25.4 ps at FF
+Tile utilization                    47.3% routed against 52% on the first outline
+==================================  ==================================================================
+
+Two changes are not yet in a routed top. The RTL gives each quarter of
+``st_data`` its own copy of the read index and enables the load skid's clock
+gate from ``ld_ready`` (run top-grt-5 reached -11.2 ps at global route),
+and the top's ECO stage now repairs hold at the ``scan_out`` ports in
+``shift``, which has been seen only in a probe cut before legalization. The
+frozen outline is built to global
+route for the tile only (run tile-grt-52, 52.0% at -24.3 ps).
+
+7.2 Running sign-off
+--------------------
+
+``make signoff`` cleans the build, takes the tile and then the top from RTL
+to GDS with their ECO stages, and runs ``signoff`` on both levels and the
+project's own checks: ``make scan-in-loads``, the scan shift simulation
+through every chain, the four-state simulation, flat timing, routed tile
+utilization, channel width, SLVT share and clock reports. Release-3 took
+5 h 39 min and ended with exit status 2 on the items above.
+``make signoff-checks`` runs the same checks on an existing build. ``make
+views`` then builds the set of section 2 from the final databases. Only a
+run that gives ``SIGNOFF PASS`` at both levels, with every own check
+passing, signs the block off.
