@@ -89,7 +89,7 @@ export MAX_ROUTING_LAYER  = M7
 # ----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -117,6 +117,20 @@ export CTS_CLUSTER_DIAMETER = 20
 # a margin of 15 ps buffered some 450 such hops. 5 ps still covers the
 # change from estimated to routed parasitics on these short nets.
 export HOLD_SLACK_MARGIN      = 5
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Gated branches and tile zones are balanced on a first global route before
+# the flow's own, and shift-mode hold is repaired after the flow's repair.
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/grt_before.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_after.tcl
+
+# The reset view's flip-flop u_cdc.fabric_reset_held reached 330 ps of slew
+# on the routed top against the cells' 320, after repair to the limit at
+# global route. Repair aims 10% under it.
+export SLEW_MARGIN = 10
 
 # ----------------------------------------------------------------------------
 # Final report

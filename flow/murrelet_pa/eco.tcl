@@ -170,62 +170,13 @@ repair_design -slew_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
-# Gated branches
+# Clock balance, reported
 # ----------------------------------------------------------------------------
 
-# The tree builder does not balance a clock gate's branch against the free
-# registers, and its estimate at placement saw the load skid registers,
-# which spread over 200 um, within 12 ps of the band's mean. On the routed
-# parasitics they were clocked 90 ps after the mean of the port registers.
-# Here, on the routed parasitics, a gate whose registers are clocked more
-# than 15 ps after the mean of the band's registers takes its clock from an
-# earlier net of the band's free tree, and never by more than its enable's
-# setup slack less 10 ps. A net's arrival at the gate is judged at its load
-# pin nearest the gate, which must lie within 30 um, plus 0.1 ps for each um
-# beyond it; the net's driver must lie within 80 um. The timer still reads
-# the routed SPEF after the move, which has no wire to the moved pin, so the
-# move looks about 20 ps better than it is: on top-route-3 a second round
-# found the moved gates 16 to 25 ps late, and hold behind them is given a
-# larger margin below. A gate whose registers are clocked more than 15 ps
-# before the mean gets a delay buffer in front of it.
-set gate_limit 15.0
-set gate_reach [expr {80 * [$block getDbUnitsPerMicron]}]
-set gate_load_reach [expr {30 * [$block getDbUnitsPerMicron]}]
-set gate_wire_ps 0.1
-set gate_cell  BUFx4f_ASAP7_75t_L
-
-proc eco_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return NULL
-}
-
-proc eco_centre {term} {
-  set box [$term getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The input pin of a net nearest a point, and its distance in database units
-proc eco_nearest_load {net x y} {
-  set best NULL
-  set best_distance 1e18
-  foreach term [$net getITerms] {
-    if {[[$term getMTerm] getIoType] ne "INPUT"} {
-      continue
-    }
-    lassign [eco_centre $term] load_x load_y
-    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $term
-      set best_distance $distance
-    }
-  }
-  return [list $best $best_distance]
-}
-
+# Gated branches and tile zones are balanced on the global route, and this
+# stage changes no clock net. What the routed parasitics show is reported:
+# each gate's registers against the mean of the band's registers at SS,
+# and the tile zones' clock pins at FF.
 proc eco_mean_arrival {pin_names} {
   set sum 0.0
   foreach name $pin_names {
@@ -234,25 +185,18 @@ proc eco_mean_arrival {pin_names} {
   return [expr {$sum / [llength $pin_names]}]
 }
 
-# The band's clock enters through the buffer clock_entry. From its output,
-# through buffers and inverters and short of the tile and SRAM spines, run
-# the free tree's nets; through the gates run their branches.
 set entry [$block findInst clock_entry]
 if {$entry eq "NULL"} {
   utl::error FLW 966 "eco: no clock entry buffer clock_entry"
 }
-set free_nets    [dict create]
-set band_pins    {}
-set gate_pins    [dict create]
-set branches     [list [list [[$entry findITerm Y] getNet] ""]]
+set band_pins {}
+set gate_pins [dict create]
+set branches  [list [list [[$entry findITerm Y] getNet] ""]]
 while {[llength $branches]} {
   lassign [lindex $branches 0] net gate
   set branches [lrange $branches 1 end]
-  if {$gate eq ""} {
-    dict set free_nets $net 1
-  }
   foreach term [$net getITerms] {
-    set inst [$term getInst]
+    set inst   [$term getInst]
     set master [[$inst getMaster] getName]
     if {[$term isOutputSignal] || [string match {*_spine_*} [$inst getName]]} {
       continue
@@ -264,10 +208,7 @@ while {[llength $branches]} {
         dict lappend gate_pins $gate $pin
       }
     } elseif {[string match {ICG*} $master]} {
-      set output [[$inst findITerm GCLK] getNet]
-      if {$output ne "NULL"} {
-        lappend branches [list $output [$inst getName]]
-      }
+      lappend branches [list [[$inst findITerm GCLK] getNet] [$inst getName]]
     } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
       lappend branches [list [[$inst findITerm Y] getNet] $gate]
     }
@@ -276,206 +217,21 @@ while {[llength $branches]} {
 if {[llength $band_pins] == 0 || [dict size $gate_pins] == 0} {
   utl::error FLW 966 "eco: no band registers or no clock gates found below clock_entry"
 }
-
-set gate_nets  [dict create]
-set moved_insts [dict create]
-set gate_moves 0
-set gate_delays 0
 set band_mean [eco_mean_arrival $band_pins]
 dict for {gate pins} $gate_pins {
-  set offset [expr {[eco_mean_arrival $pins] - $band_mean}]
-  set inst [$block findInst $gate]
-  set clock_pin [$inst findITerm CLK]
-  set old_net [$clock_pin getNet]
-  # An earlier clock at the gate takes the same time from its enable's
-  # setup, so the move stops 10 ps short of using up that slack.
-  set enable_slack [get_property [get_pins $gate/ENA] slack_max]
-  if {![string is double -strict $enable_slack]} {
-    set enable_slack 1e9
-  }
-  set shift [expr {min($offset, $enable_slack - 10.0)}]
-  if {$offset > $gate_limit && $shift <= 0.0} {
-    utl::warn FLW 967 [format "eco: gate %s late by %.1f ps, its enable's setup slack of %.1f ps allows no move" \
-      $gate $offset $enable_slack]
-  } elseif {$offset > $gate_limit} {
-    set target [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] - $shift}]
-    lassign [eco_centre $clock_pin] gate_x gate_y
-    set best NULL
-    set best_error 1e9
-    dict for {net _} $free_nets {
-      set driver [eco_driver $net]
-      if {$net eq $old_net || $driver eq "NULL" ||
-          ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      lassign [eco_centre $driver] x y
-      if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach} {
-        continue
-      }
-      lassign [eco_nearest_load $net $gate_x $gate_y] load distance
-      if {$load eq "NULL" || $distance > $gate_load_reach} {
-        continue
-      }
-      set load_pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-      set arrival [expr {[get_property $load_pin arrival_max_rise] +
-                         $gate_wire_ps * $distance / [$block getDbUnitsPerMicron]}]
-      set error [expr {abs($arrival - $target)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best eq "NULL"} {
-      utl::warn FLW 967 [format "eco: gate %s late by %.1f ps, no earlier net within reach" $gate $offset]
-      continue
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    dict set gate_nets [$old_net getName] 1
-    dict set gate_nets [$best getName] 1
-    foreach pin $pins {
-      dict set moved_insts [regsub {/[^/]+$} $pin ""] 1
-    }
-    incr gate_moves
-    utl::info FLW 967 [format "eco: gate %s late by %.1f ps, moved %.1f ps earlier from %s to %s" \
-      $gate $offset $shift [$old_net getName] [$best getName]]
-  } elseif {$offset < -$gate_limit} {
-    insert_buffer -buffer_cell $gate_cell -load_pins [get_pins $gate/CLK] \
-      -buffer_name eco_gate_buffer -net_name eco_gate_net
-    set new_net [$clock_pin getNet]
-    $new_net setSigType CLOCK
-    dict set gate_nets [$old_net getName] 1
-    dict set gate_nets [$new_net getName] 1
-    foreach pin $pins {
-      dict set moved_insts [regsub {/[^/]+$} $pin ""] 1
-    }
-    incr gate_delays
-    utl::info FLW 967 [format "eco: gate %s early by %.1f ps, delay buffer on %s" \
-      $gate [expr {-$offset}] [$new_net getName]]
-  }
+  utl::info FLW 967 [format "eco: gate %s, %d registers at %+.1f ps from the band's mean" \
+    $gate [llength $pins] [expr {[eco_mean_arrival $pins] - $band_mean}]]
 }
-set band_mean [eco_mean_arrival $band_pins]
-set worst 0.0
-dict for {gate pins} $gate_pins {
-  set offset [expr {[eco_mean_arrival $pins] - $band_mean}]
-  if {abs($offset) > abs($worst)} {
-    set worst $offset
-  }
-}
-utl::info FLW 967 [format "eco: %d clock gates, %d moved to an earlier net, %d delay buffers; worst branch now %.1f ps from the band's mean" \
-  [dict size $gate_pins] $gate_moves $gate_delays $worst]
 
-# ----------------------------------------------------------------------------
-# Tile spine
-# ----------------------------------------------------------------------------
-
-# The tile spine is balanced at placement, but the router took the west
-# half's trunk mostly on M4 and the east half's on M6, and the west tiles'
-# clock pins came 38 ps after the east ones at FF, against a limit of 30.
-# On the routed parasitics at the fast corner, where hold between tiles
-# binds, a zone whose two tile pins are clocked more than 12 ps before the
-# latest zone gets delay buffers in front of its zone buffer, one a round.
-# The wires' delay is the same at both corners and the buffers' is about
-# twice as long at SS, so a tighter limit at FF would open the skew at SS
-# the other way: at 8 ps, on the layout that showed the 38 ps, the zones
-# came within 2 ps at FF and 30 ps apart at SS.
-set zone_limit 12.0
-set zone_delays 0
-proc eco_zone_arrivals {} {
-  set arrivals {}
-  for {set zone 0} {$zone < 4} {incr zone} {
-    set sum 0.0
-    foreach tile [list $zone [expr {7 - $zone}]] {
-      set sum [expr {$sum + [get_property [get_pins u_tile_$tile/core_clk] arrival_min_rise]}]
-    }
-    lappend arrivals [expr {$sum / 2}]
+set zone_arrivals {}
+for {set zone 0} {$zone < 4} {incr zone} {
+  set sum 0.0
+  foreach tile [list $zone [expr {7 - $zone}]] {
+    set sum [expr {$sum + [get_property [get_pins u_tile_$tile/core_clk] arrival_min_rise]}]
   }
-  return $arrivals
+  lappend zone_arrivals [format %.1f [expr {$sum / 2}]]
 }
-for {set round 0} {$round < 4} {incr round} {
-  set arrivals [eco_zone_arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set inserted 0
-  for {set zone 0} {$zone < 4} {incr zone} {
-    if {$latest - [lindex $arrivals $zone] > $zone_limit} {
-      set zone_pin [[$block findInst tile_spine_zone_$zone] findITerm A]
-      dict set gate_nets [[$zone_pin getNet] getName] 1
-      insert_buffer -buffer_cell $gate_cell -load_pins [get_pins tile_spine_zone_$zone/A] \
-        -buffer_name eco_spine_buffer -net_name eco_spine_net
-      set new_net [$zone_pin getNet]
-      $new_net setSigType CLOCK
-      dict set gate_nets [$new_net getName] 1
-      incr inserted
-    }
-  }
-  incr zone_delays $inserted
-  if {$inserted == 0} {
-    break
-  }
-}
-set arrivals [eco_zone_arrivals]
-utl::info FLW 968 [format "eco: %d delay buffers in front of tile zones; zones' pins at %s ps at FF" \
-  $zone_delays [join [lmap value $arrivals {format %.1f $value}] " "]]
-
-# ----------------------------------------------------------------------------
-# Buffers without loads
-# ----------------------------------------------------------------------------
-
-# A gate that moved can leave the buffers that fed it, a delay buffer of the
-# tree or a far-sink buffer, with no load. They are removed, and the nets
-# that they drove with them; removing one can leave its driver without load
-# in turn. Only nets that had loads in the routed top count, so the tree's
-# dummy loads, whose outputs are open, stay.
-proc eco_load_count {net} {
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set loads [llength [$net getBTerms]]
-  foreach term [$net getITerms] {
-    if {[[$term getMTerm] getIoType] eq "INPUT"} {
-      incr loads
-    }
-  }
-  return $loads
-}
-set unloaded 0
-for {set round 0} {$round < 8} {incr round} {
-  set removed {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    set input  [$inst findITerm A]
-    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set output_name [[$output getNet] getName]
-    if {![dict exists $before_nets $output_name] || [llength [dict get $before_nets $output_name]] < 2 ||
-        [eco_load_count [$output getNet]] > 0} {
-      continue
-    }
-    lappend removed $inst
-  }
-  foreach inst $removed {
-    set output_net [[$inst findITerm Y] getNet]
-    set input_net  [[$inst findITerm A] getNet]
-    utl::info FLW 969 "eco: [$inst getName] drives no load and is removed"
-    if {$input_net ne "NULL"} {
-      dict set gate_nets [$input_net getName] 1
-    }
-    odb::dbInst_destroy $inst
-    if {$output_net ne "NULL"} {
-      dict set gate_nets [$output_net getName] 1
-      odb::dbNet_destroy $output_net
-    }
-  }
-  incr unloaded [llength $removed]
-  if {[llength $removed] == 0} {
-    break
-  }
-}
-utl::info FLW 969 "eco: $unloaded buffers without loads removed"
+utl::info FLW 968 "eco: tile zones' clock pins at $zone_arrivals ps at FF"
 
 # ----------------------------------------------------------------------------
 # Setup
@@ -494,27 +250,24 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # that the endpoint still misses, and never ahead of an SRAM or a tile. A pin
 # gets one only while its setup slack keeps 40 ps beyond the margin, about
 # one buffer's delay at SS. The margin of 10 ps covers the change of every
-# wire when the top is routed again below. The registers of a gate that
-# moved or took a delay buffer above get 25 ps: their clock wires are new,
-# and the router's estimate of them was up to 20 ps off the routed top. An
-# output port gets its buffer between its driver and the port.
-set hold_margin       10.0
-set hold_margin_moved 25.0
-set hold_cell         BUFx2_ASAP7_75t_R
+# wire when the top is routed again below. An output port gets its buffer
+# between its driver and the port, with the larger margin that shift mode's
+# ports take (see below).
+set hold_margin      10.0
+set hold_port_margin 20.0
+set hold_cell        BUFx2_ASAP7_75t_R
 
 proc eco_hold_rounds {mode} {
-  global hold_margin hold_margin_moved hold_cell setup_margin moved_insts
+  global hold_margin hold_port_margin hold_cell setup_margin
   set total 0
   for {set round 0} {$round < 4} {incr round} {
     # Path ends are gone once the netlist changes, so the pins are named first.
     set endpoints {}
-    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin_moved \
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_port_margin \
                     -group_path_count 1000 -endpoint_path_count 1] {
       set name [get_full_name [$path pin]]
       set slack [get_property $path slack]
-      if {$slack < $hold_margin ||
-          [dict exists $moved_insts [regsub {/[^/]+$} $name ""]] ||
-          ($mode eq "shift" && [get_ports -quiet $name] ne "")} {
+      if {$slack < $hold_margin || ($mode eq "shift" && [get_ports -quiet $name] ne "" && $slack < $hold_port_margin)} {
         lappend endpoints $name
       }
     }
@@ -538,7 +291,12 @@ proc eco_hold_rounds {mode} {
         # The net is found through its driver's pin, since a port gives no
         # net to get_nets.
         set port_net [[[ord::get_db_block] findBTerm $name] getNet]
-        set driver [eco_driver $port_net]
+        set driver NULL
+        foreach term [$port_net getITerms] {
+          if {[$term isOutputSignal]} {
+            set driver $term
+          }
+        }
         if {$driver eq "NULL"} {
           utl::warn FLW 953 "eco: $mode hold at port $name left alone, its net has no driver"
           continue
@@ -666,8 +424,7 @@ check_placement -verbose
 
 # A net loses its wires when its pins changed, or when a cell on it was
 # placed again, so that the router connects it afresh. Most have lost them
-# already with the change itself. No clock net may be among them but those
-# of the gated branches.
+# already with the change itself. No clock net may be among them.
 set changed_nets 0
 set destroyed    0
 foreach net [$block getNets] {
@@ -682,7 +439,7 @@ foreach net [$block getNets] {
     }
   }
   if {$changed || ([$net getWire] eq "NULL" && [dict exists $before_wired $name])} {
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $gate_nets $name]} {
+    if {[$net getSigType] eq "CLOCK"} {
       utl::error FLW 957 "eco: clock net $name changed"
     }
     incr changed_nets

@@ -4,9 +4,10 @@
 
 # Run by make through the flow's 'run' target in the variant eco. Reads the
 # base variant's 6_final.odb with its extracted parasitics and the functional
-# mode as sign-off times it, and moves RVT cells on paths that miss setup to
-# their LVT twins. The twins share footprint and pins, so no wire changes
-# and only the GDS is made again. Hold buffers are left alone.
+# mode as sign-off times it, and moves RVT cells on paths that miss setup,
+# or come within 5 ps of it, to their LVT twins. The twins share footprint
+# and pins, so no wire changes and only the GDS is made again. Hold buffers
+# are left alone.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -44,8 +45,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped [dict create]
 
+# Paths within 5 ps of failing are swapped too, since flat timing across the
+# hierarchy reads paths inside a block 4 to 6 ps worse than the block alone.
+set setup_margin 5.0
+
 for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 \
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 \
                -endpoint_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     break
