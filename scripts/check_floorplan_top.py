@@ -20,6 +20,10 @@ TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 TOLERANCE = 0.01
 
+# place_macro puts each tile's pins on the routing tracks, which moves a
+# rotated copy by up to one M4 or M5 track (0.048 um) against its partner.
+TRACK_TOLERANCE = 0.048
+
 failures = []
 
 
@@ -109,7 +113,7 @@ for t in range(8):
         fail(f"tile {t} is {tiles[t].getOrient()}, not {expected}")
 for p in range(4):
     bottom, top = tile_box[p], tile_box[7 - p]
-    if abs(bottom[0] - top[0]) > TOLERANCE:
+    if abs(bottom[0] - top[0]) > TRACK_TOLERANCE:
         fail(f"tile {7 - p} does not stand above tile {p}")
     if top[1] <= bottom[3]:
         fail(f"tile {7 - p} is not above tile {p}")

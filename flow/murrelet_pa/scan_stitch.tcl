@@ -214,19 +214,35 @@ set flops [lsort -integer -index 2 $flops]
 # ----------------------------------------------------------------------------
 
 # Stripes of equal count. A group of one clock that would hold only first
-# synchronizer stages moves to the next stripe, since one of them would end
-# the group and feed a latch or a port as well as its second stage.
+# synchronizer stages moves to the nearest stripe that holds another flop
+# of that clock, since one of them would end the group and feed a latch or
+# a port as well as its second stage.
 set stripes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   lappend stripes [lrange $flops [expr {$chain * $flop_count / $chains}] \
                      [expr {($chain + 1) * $flop_count / $chains - 1}]]
 }
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set target [expr {$chain < $chains - 1 ? $chain + 1 : $chain - 1}]
   foreach domain {core_clk fabric_clk} {
     set group [lsearch -all -inline -index 3 [lindex $stripes $chain] $domain]
     if {[llength $group] == 0 || [lsearch -index 4 $group 0] >= 0} {
       continue
+    }
+    set target -1
+    for {set step 1} {$step < $chains && $target < 0} {incr step} {
+      foreach candidate [list [expr {$chain + $step}] [expr {$chain - $step}]] {
+        if {$candidate < 0 || $candidate >= $chains} {
+          continue
+        }
+        set others [lsearch -all -inline -index 3 [lindex $stripes $candidate] $domain]
+        if {[lsearch -index 4 $others 0] >= 0} {
+          set target $candidate
+          break
+        }
+      }
+    }
+    if {$target < 0} {
+      utl::error FLW 979 "scan_stitch: $domain has only synchronizer stages"
     }
     set rest [lsearch -all -inline -not -index 3 [lindex $stripes $chain] $domain]
     lset stripes $chain $rest

@@ -6,13 +6,13 @@
 #
 # Reads one pass's violation report of the detailed router and the database
 # that the router started from. Each violation is counted by layer and type,
-# by the cells under it, and by whether it touches a cell pin's shape.
+# by the cells under it, and by whether it lies over a signal pin's bounding
+# box.
 
 import collections
 import re
 import sys
 
-import odb
 from openroad import Design, Tech
 
 if len(sys.argv) != 3:
@@ -97,18 +97,15 @@ for kind, layer, box in violations:
                                                        cell_box.xMax(), cell_box.yMax()]):
                     continue
                 found.add(inst)
-                transform = inst.getTransform()
-                for term in inst.getMaster().getMTerms():
-                    for pin in term.getMPins():
-                        for shape in pin.getGeometry():
-                            shape_box = odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-                            transform.apply(shape_box)
-                            if overlaps(box, [shape_box.xMin(), shape_box.yMin(),
-                                              shape_box.xMax(), shape_box.yMax()]):
-                                touches_pin = True
+                for term in inst.getITerms():
+                    if term.getSigType() in ("POWER", "GROUND"):
+                        continue
+                    pin_box = term.getBBox()
+                    if overlaps(box, [pin_box.xMin(), pin_box.yMin(), pin_box.xMax(), pin_box.yMax()]):
+                        touches_pin = True
     for name in {family(inst.getMaster()) for inst in found}:
         by_cell[name] += 1
-    at_pin["on a pin shape" if touches_pin else "off pins"] += 1
+    at_pin["over a signal pin" if touches_pin else "off signal pins"] += 1
 
 print(f"{len(violations)} violations in {report_path}")
 print()
