@@ -454,4 +454,42 @@ lassign [cts_offsets] band tile_offset sram_offset
 utl::info FLW 985 [format "cts_after: delay stages %s; band registers at %.1f ps, tile and SRAM spines early by %.1f and %.1f ps" \
   $stages $band $tile_offset $sram_offset]
 
+# ----------------------------------------------------------------------------
+# Buffer SRAMs
+# ----------------------------------------------------------------------------
+
+# The buffer SRAMs' read data reaches the tiles' fd_wdata pins with over
+# 250 ps to spare, while their write data from the load stream missed setup
+# by 23 ps at global route in run top-route-4. They therefore take a lead of
+# 70 ps, by delay stages in front of the spine's west and east buffers, one
+# on each side a round. The instruction SRAM, whose read path into the
+# sequencer had under 5 ps, keeps 100 ps.
+set ::cts_buffer_sram_lead 70.0
+set ::cts_buffer_sram_names {}
+foreach pin [dict values $sram_pins] {
+  lappend ::cts_buffer_sram_names "[[$pin getInst] getName]/clk"
+}
+proc cts_buffer_sram_offset {} {
+  detailed_placement
+  estimate_parasitics -placement
+  return [expr {[cts_mean_arrival $::cts_register_pins] - $::cts_buffer_sram_lead -
+                [cts_mean_arrival $::cts_buffer_sram_names]}]
+}
+set side_inputs [dict create west [$block findInst sram_spine_west] east [$block findInst sram_spine_east]]
+set buffer_stages 0
+for {set round 0} {$round < 4} {incr round} {
+  set offset [cts_buffer_sram_offset]
+  if {$offset <= $balance_limit / 2} {
+    break
+  }
+  dict for {side inst} $side_inputs {
+    dict set side_inputs $side [cts_delay_stage sram_spine_${side}_delay_$round $delay_cell $inst]
+    incr buffer_stages
+  }
+}
+global_connect
+utl::info FLW 984 [format "cts_after: %d delay stages on the buffer SRAMs' side buffers; buffer SRAMs early by %.1f ps against a lead of %.0f, instruction SRAM at %.1f ps" \
+  $buffer_stages [cts_buffer_sram_offset] $::cts_buffer_sram_lead \
+  [get_property [get_pins "[[$instruction_pin getInst] getName]/clk"] arrival_max_rise]]
+
 source [file join [file dirname [info script]] .. common cts_repair.tcl]
