@@ -1,0 +1,199 @@
+.. ==========================================================================
+.. closure_1.rst : both levels on the frozen outline, first pass
+.. ==========================================================================
+
+===================================================
+Run record: tile-route-3, top-route-4 and trials
+===================================================
+
+Both levels were built on the outline frozen in the specification, section
+11.1 (tile die 86.238 x 86.40 um, top die 386.952 x 257.968 um), from the
+checkout's own build folder, stage by stage as ``make signoff`` runs them:
+the tile on 12 threads (commit fbb41c4, with the ECO stage of 9610da5),
+then the top on 14 threads on the tile's sign-off views (commits 9610da5
+and 5c6a937). Trials ran beside them on 3 threads. Every figure below is
+from these runs. Figures of the top rest on the typical-only SRAM model and
+are estimates.
+
+1 Tile placement on the frozen outline
+======================================
+
+Release-3's routed tile packed its cells into the north four fifths of the
+core and left the south edge empty. Every signal pin of the tile is on the
+north edge (the band side), and the placer's target density was 0.586
+against 46.3% of cell area (``PLACE_DENSITY_LB_ADDON`` of 0.2), so it was
+free to pull the cells towards the pins::
+
+    Placement density is 0.5859999990463257, computed from PLACE_DENSITY_LB_ADDON  0.2 and lower bound 0.4699999988079071
+
+With an addon of 0.05 the target is 0.545 against 51.0% of cell area, and
+the placed and routed cells reach every edge of the core
+(``pa_tile_placed.png``, ``pa_tile_routed.png``)::
+
+    Placement density is 0.544499990940094, computed from PLACE_DENSITY_LB_ADDON  0.05 and lower bound 0.5099999904632568
+
+The following table compares release-3's tile with run tile-route-3.
+
+==============================  ====================  ====================
+Figure                          release-3             tile-route-3
+                                (first outline, 8 t)  (frozen, 12 threads)
+==============================  ====================  ====================
+Core (um)                       88.344 x 88.29        84.078 x 84.24
+Hold buffers after the tree     1,829                 1,838
+Tree step (min)                 28.1                  10.1
+Setup WNS at global route (ps)  0.0                   -3.0
+Router passes (violations)      9,466 / 1,836 /       8,820 / 1,573 /
+                                1,565 / 50 / 0        1,175 / 23 / 1 / 1 / 0
+First pass (min)                22.9                  14.8
+Detailed route (min)            101.4                 75.3
+Cell area (um2)                 3,656                 3,691
+Routed utilization (own check)  47.30%                52.11%
+Tile line, synthesis to views   2 h 45 min            2 h 05 min
+==============================  ====================  ====================
+
+The tile on the 52% outline reached global route 21 ps better than the
+trial tile-grt-52, which had the old target density on the same outline
+(-3.0 against -24.3 ps).
+
+2 Router violations
+===================
+
+The router's first pass on the frozen outline, by layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0    116      0    140      0     11      0
+    EOL                  0    426      0     81      0     63      0      7      0      2
+    Metal Spacing      391    195      0    501      0    256      0     94      0      6
+    Recheck              3   1150      0    680      0    256      0     92      0      6
+    Short                0    506     17     91      8    218     16     63      0      4
+    eolKeepOut           0   2772      0    282      0    322      0     39      0      6
+
+The router writes no report of its first pass. Its second pass's report
+(1,573 violations) was read against the global-routed database with
+``scripts/probes/drt_violations.py``, which counts each violation by layer
+and type, by the cells under it and by whether it lies over a signal pin.
+M2 end-of-line keep-out is the largest class (477), and 628 of the 1,573
+lie over a signal pin's box. The cells under the violations show one
+outlier:
+
+=============  ========  ===================  ==================
+Cell           In tile   Under a violation    Per cell
+=============  ========  ===================  ==================
+AO221x1        548       409                  0.75
+OAI22x1        2,726     349                  0.13
+SDFHx1         2,694     217                  0.08
+AO21x1         1,952     62                   0.03
+NOR2x1         2,566     56                   0.02
+=============  ========  ===================  ==================
+
+AO221x1 is 2% of the tile's cells and lies under 26% of the second pass's
+violations, so its pin access is the cause of most of the router's work
+after the first pass. Spreading the cells over the whole core took the
+passes from 101 to 75 minutes, but left that ratio as it was. Keeping
+AO221x1 apart (placement padding) or out of the netlist (a dont-use in
+synthesis) was not tried in this session.
+
+3 Tile sign-off
+===============
+
+``make signoff-tile-checks`` on tile-route-3's ECO database (the ECO
+swapped 5 cells, with the new 5 ps setup margin) gave ``SIGNOFF FAIL``
+with 26 checks passed, setup +5.7 ps and hold +3.9 ps, and two fails:
+
+* ``electrical``: 26 pins over the slew limit at SS in both modes, all on
+  one net, ``net4027``, which a BUFx2 from placement repair drives into 25
+  read-multiplexer inputs over a 25 um square::
+
+      fail slew/func/SS: 26 pins over; worst _36946_/B1 0.4136 ns (at most 0.32), _37057_/B1 0.4136 ns (at most 0.32)
+
+  The global route's estimate had the net under the limit, so the flow's
+  repairs left it alone.
+* ``record``: the core and die areas and the wire length moved with the
+  outline from the figures recorded for release-2.
+
+Scan shift (8 of 8 chains), the scan-in loads, the clock report and the
+routed utilization (52.11%, limit 50 to 54%) passed. The goal on
+``die_area_um2`` passed at 7,451 um2.
+
+The tile's ECO stage now repairs slew on the routed parasitics, 10% under
+the limit, places the changed cells among locked neighbours and routes
+only the nets that changed; a route that stops on a pin without access
+point (DRT-1231) takes the nets of that pin's cell as well and runs again.
+Its trial on tile-route-3 (tile-eco-2, 3 threads) resized one cell and
+inserted two buffers on ``net4027``, and routed 4 nets again.
+
+4 Gated branches at the top
+===========================
+
+The ECO stage used to move late clock gates to earlier nets of the band's
+tree after routing, timed on a SPEF with no wire to the moved pin, which
+left the registers behind them short of hold (runs/top_eco_4.rst). The
+gates are now balanced before detailed routing, in
+``flow/murrelet_pa/grt_before.tcl``: the top is routed globally once, each
+gate whose registers the router's estimate puts more than 8 ps from the
+band's mean at SS takes its clock from another net of the free tree (or a
+delay buffer), the changed nets are routed again and judged again, for up
+to three rounds, and a gate that came out more than 2 ps worse than in an
+earlier round goes back to that round's net. The flow's own global route
+and its setup and hold repair then see the tree as it stays, and the ECO
+stage changes no clock net; it only reports the branches on the routed
+parasitics.
+
+Database edits leave every touched net in the estimator's list of invalid
+parasitics until a placement estimate clears it, and the resizer's next
+command then stopped with EST-0104. The hook therefore estimates for
+placement and then for the global route after each round; the stage ran
+through on the trial and on top-route-4.
+
+On top-route-4 the worst branch went from 29.4 ps to 17.5 ps from the
+band's mean, and two moves that made their branches worse were taken
+back::
+
+    [INFO FLW-0942] grt_before: round 0, 15 clock gates, worst branch 29.4 ps from the band's mean, 4 to change
+    [INFO FLW-0943] grt_before: gate u_st_stream.entries\[0\].u_gate.gate back on clknet_leaf_1_core_clk, 4.3 ps from the mean there against 10.8 now
+    [INFO FLW-0942] grt_before: round 4, 15 clock gates, worst branch 17.5 ps from the band's mean, 2 to change
+    [INFO FLW-0944] grt_before: 5 delay buffers in front of tile zones; zones' pins at 170.0 174.7 177.4 175.7 ps at FF
+
+Three gates stay 14 to 17.5 ps late (the load skid, load entry 1 and the
+final adder's capture gate): no free net within 80 um of them, with a
+load within 30 um, is early enough. The tile zones came within 7.4 ps of
+each other at FF.
+
+5 Shift-mode hold before routing
+================================
+
+``flow/murrelet_pa/grt_after.tcl`` reads shift mode over the flow's
+constraints after the global route's repair, once func's exceptions
+between the two clocks are taken back, and buffers SI pins, lockup latches
+and ``scan_out`` ports (10 ps margin, 20 ps at ports). It then reads the
+flow's constraints again. On top-route-4 shift-mode hold went from -6.0 ps
+to +4.2 ps with 107 buffers before detailed routing; on the trial from
+-20.5 to +3.9 ps with 124.
+
+6 SRAM write data
+=================
+
+At global route the worst setup path of top-route-4 ends at a write-data
+pin of ``u_feeder_3``'s SRAM, -23.3 ps (TNS -692.6 ps), as it did in the
+trial (-16.4 ps):
+
+=======================================================  ========  ========
+Stage of the path (top-route-4, global route, SS)        Delay     Arrival
+=======================================================  ========  ========
+gated clock to ``u_ld_stream.entries[0].pair[0]``         -         506.6
+clock to Q and the pair compare (XNOR, AND, INV, OAI21)   257.7     764.2
+stream hit, OR3x4 and a BUFx10 into 53 mux selects        156.5     920.7
+write-data mux (OA211x2, AO21x2)                          162.5     1,083.2
+two buffers and 230 um of wire to ``wd_in[63]``            142.9     1,226.1
+=======================================================  ========  ========
+
+The SRAM is clocked 100 ps ahead of the band so that its inputs keep their
+hold, which leaves this path 878 ps less the SRAM's 50 ps setup. The
+write-data multiplexer of the far SRAM sits near the stream's registers at
+the west end of the band, so the mux output crosses the band to the pin.
+Buffering nets longer than 120 um at placement put two buffers on that
+wire but did not move the mux. The read path of the instruction SRAM into
+``u_seq.next_word`` has 4.6 ps at the same stage, so a smaller lead for
+every SRAM would only move the miss. Open: a lead of its own for the
+buffer SRAMs, or placing each feeder's write-data mux at its SRAM's pin
+edge.

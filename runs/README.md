@@ -37,9 +37,14 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | top-eco-4 | murrelet_pa | ECO stage trial on top-route-3 (6 threads): gates judged at their nearest load, unloaded buffers removed, 25 ps hold margin behind moved gates, a shift-mode hold phase, slew 10% under the limit; slack, clocks and electrical of sign-off | -11.1 at registers, -19.0 at st_data | - | -10.7 func FF, -12.7 shift FF, -18.4 shift FF at scan_out | 0 | 0 router violations | - | - | top_eco_4.rst |
 | top-grt-5 | murrelet_pa | RTL with copies of the store read index and the skid gate on ld_ready, to global route (4 threads) | -11.2 (SRAM write data) | -44.5 | +3.2 after the tree | 0 | - | - | 17,361 at global route | top_eco_4.rst |
 | release-3 | both | make signoff from a clean clone of 76a3ea4, through in one piece in 5 h 39 min (exit 2): tile rebuilt as before, SIGNOFF PASS (27); top routed on 14 threads to the same DEF as top-route-3 and the same ECO database as top-eco-3, SIGNOFF OPEN (26 passed); own checks | top as top-eco-3 | - | top as top-eco-3 | 0 | 0 | - | - | signoff_4.rst |
+| views-dev | both | make views on release-3's databases: 16 views and a manifest, read back with no missing cell, pin or net; tile Liberty within 2.97 ps of flat timing; both bad inputs rejected | - | - | - | - | - | - | - | views_dev.rst |
+| grt-trial-6 | murrelet_pa | top-grt-5's tree (3 threads), global route with gated branches and tile zones balanced on a first route and shift-mode hold repaired | -0.5 | - | +4.7; shift +3.9 | 0 | - | - | - | closure_1.rst |
+| tile-route-3 | pa_tile | frozen outline, target density 0.545: to GDS and ECO on 12 threads in 2 h 05 min; whole sign-off run: SIGNOFF FAIL on one net's slew (414 ps) and the record | +5.7 | 0 | +3.9 | 0 | 0 | 3,691 (52.11%) | 27,514 | closure_1.rst |
+| top-place-7 | murrelet_pa | frozen outline on tile-route-3's tree views (3 threads), to global route | -16.4 at global route | -74.9 | +3.6 | 0 | - | - | - | closure_1.rst |
+| tile-eco-2 | pa_tile | tile-route-3's ECO with slew repair and an incremental route of the changed nets (3 threads, trial) | - | - | - | - | - | - | - | closure_1.rst |
 
-Pictures: `pa_tile_placed.png` (tile-place-1, cells coloured by unit),
-`murrelet_pa_placed.png` (top-place-2), `pa_tile_routed.png` (tile-route-2)
+Pictures: `pa_tile_placed.png` (tile-route-3, cells coloured by unit),
+`murrelet_pa_placed.png` (top-place-2), `pa_tile_routed.png` (tile-route-3)
 and `murrelet_pa_routed.png` (release-3, the same layout as top-eco-3). The whole sign-off runs and the
 project's own checks on tile-eco-1 and top-route-1 are in signoff_1.rst,
 those of the clean-clone runs in signoff_2.rst and signoff_3.rst, and the
