@@ -353,8 +353,12 @@ utl::info FLW 983 "cts_after: $leaves_moved leaf buffers moved to their register
 # than 20 um from that net's driver, gets a buffer of its own beside it,
 # shared with the registers of that net within 20 um of it. Two reset
 # registers beside the tiles hung so on a net that spans 120 um, and
-# reached 131 ps of slew at TT at placement.
-set far_reach [expr {round(20.0 * $micron)}]
+# reached 131 ps of slew at TT at placement. A leaf's register more than
+# 30 um from its moved driver gets a buffer too, fed like the leaf's own:
+# in run top-route-4 two load skid registers sat 90 um from the other five
+# of their leaf and reached 79 ps of clock-pin slew at TT, against 60.
+set far_reach      [expr {round(20.0 * $micron)}]
+set leaf_far_reach [expr {round(30.0 * $micron)}]
 set far_buffers 0
 foreach inst [$block getInsts] {
   if {![string match {clkbuf_*} [$inst getName]]} {
@@ -366,7 +370,7 @@ foreach inst [$block getInsts] {
   }
   set net [$output getNet]
   lassign [cts_centre $output] driver_x driver_y
-  set far {}
+  set registers {}
   set leaf 1
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -374,16 +378,21 @@ foreach inst [$block getInsts] {
     }
     set load [$term getInst]
     if {[[$load getMaster] isSequential]} {
-      lassign [cts_centre $term] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
-        lappend far [list $term $x $y]
-      }
+      lappend registers [list $term {*}[cts_centre $term]]
     } elseif {![string match {clkload*} [$load getName]]} {
       set leaf 0
     }
   }
-  if {$leaf} {
-    continue
+  # A leaf's far registers take their buffer from the leaf's input net, so
+  # that they pass as many stages as the rest of the leaf.
+  set reach [expr {$leaf ? $leaf_far_reach : $far_reach}]
+  set source_net [expr {$leaf ? [[$inst findITerm A] getNet] : $net}]
+  set far {}
+  foreach entry $registers {
+    lassign $entry term x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far $entry
+    }
   }
   while {[llength $far]} {
     lassign [lindex $far 0] first first_x first_y
@@ -402,7 +411,7 @@ foreach inst [$block getInsts] {
     set ys [lsort -integer [lmap entry $group {lindex $entry 2}]]
     set middle [expr {[llength $group] / 2}]
     set far_net [cts_buffer far_sink_buffer_$far_buffers $spine_cell \
-      [lindex $xs $middle] [lindex $ys $middle] $net]
+      [lindex $xs $middle] [lindex $ys $middle] $source_net]
     foreach entry $group {
       set term [lindex $entry 0]
       $term disconnect
@@ -411,7 +420,7 @@ foreach inst [$block getInsts] {
     incr far_buffers
   }
 }
-utl::info FLW 993 "cts_after: $far_buffers buffers beside registers far from an upper net's driver"
+utl::info FLW 993 "cts_after: $far_buffers buffers beside registers far from their net's driver"
 
 # A spine that is early gets a stage in front of its root. When a spine is
 # late, the band tree gets a stage instead. One stage at a time, until both
