@@ -197,3 +197,55 @@ wire but did not move the mux. The read path of the instruction SRAM into
 every SRAM would only move the miss. Open: a lead of its own for the
 buffer SRAMs, or placing each feeder's write-data mux at its SRAM's pin
 edge.
+
+7 Top-route-4: ECO stage and sign-off
+=====================================
+
+The top ran on 14 threads from 08:29 to 10:50: synthesis to placement
+15 min, tree and global route 15 min, detailed route and finish 57 min
+(7,618 / 898 / 666 / 12 / 0 violations), ECO stage 54 min. The flow's
+finish read -38.6 ps at the write-data pins of ``u_feeder_3``'s SRAM
+(section 6). The ECO stage, on the routed parasitics, swapped 236 RVT
+cells to LVT and added 39 slew buffers, 203 hold buffers in func and 9 in
+shift, changed no clock net, and routed the whole top again (7,598 / 929 /
+603 / 35 / 0 violations). It reported the branches on the routed
+parasitics, before its own changes::
+
+    [INFO FLW-0967] eco: gate u_final_add.u_capture_gate.gate, 193 registers at +17.0 ps from the band's mean
+    [INFO FLW-0967] eco: gate u_ld_stream.u_skid_gate.gate, 143 registers at +16.5 ps from the band's mean
+    [INFO FLW-0968] eco: tile zones' clock pins at 145.9 148.6 135.9 137.0 ps at FF
+
+``signoff run`` on the ECO database, against top-eco-3 of release-3:
+
+================================  ==============================  ==============================
+Item                              top-eco-3 (first outline)       top-route-4 (frozen outline)
+================================  ==============================  ==============================
+Setup, func SS                    -7.6 ps (SRAM write data)       +3.4 ps
+Output setup, func SS             -18.9 ps (``st_data``)          met
+Hold, func FF                     -10.5 ps, 22 endpoints          -2.3 ps, 1 (``ld_data[121]``)
+Hold, shift FF                    -12.5 ps, 38 endpoints          -4.3 ps, 1 (the same input)
+Output hold, shift FF             -31.9 ps (``scan_out``)         met
+Port-register skew, SS            69.2 ps                         55.1 ps
+Clock-pin slew, TT                56.0 ps                         79.1 ps, 5 pins
+Data slew                         330 ps                          met
+IR drop                           1.42%                           1.54% (VDD, with the new bumps)
+================================  ==============================  ==============================
+
+Four rows of ``signoff/pending`` no longer failed and were removed
+(setup, output setup, output hold in shift and data slew). The IR check
+stopped in the whole run, because the bump plan had been written for the
+first outline and its points lay off the new straps; written again from
+the new placement (``make -C flow murrelet_pa-bumps``) it passed in a run
+of its own (``--only ir``).
+
+The remaining misses share one cause: two load skid registers,
+``skid_data[120]`` and ``[121]``, sat 90 um from the five other registers
+of their leaf, whose buffer the tree script had moved to the median of the
+leaf. Their clock pins reached 79.1 ps of slew at TT, they were clocked
+48 ps after the mean of the port registers at TT, and the hold of
+``ld_data[121]`` into ``skid_data[121]`` came out 2.3 ps short at FF. The
+tree script now gives a leaf's register more than 30 um from the leaf's
+driver a buffer of its own, fed from the leaf's input net so that it passes
+as many stages as the rest; trial top-cts-9 on top-route-4's placement
+added 20 such buffers and met setup and hold (+4.8 ps) at the tree step.
+It has not been routed.

@@ -9,87 +9,83 @@ dot products of one- to eight-bit two's-complement operands and is built to
 close at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C, with full scan and clock
 gating.
 
-![routed top level, run release-3 (equal to top-eco-3)](runs/murrelet_pa_routed.png)
+![routed top level, run top-route-4 on the frozen outline](runs/murrelet_pa_routed.png)
 
-The design is **not signed off**. The tile `pa_tile` is: `make signoff`,
-run from clean clones in a shell with an empty environment (release-1 at
-commit 6bac792, release-2 at 1495b67, release-3 at 76a3ea4), rebuilt it
-from RTL to GDS with the same routed DEF, netlist and views each time, and
-its whole sign-off run gave `SIGNOFF PASS` (27 checks). In release-3
-`make signoff` ran through in one piece for the first time: 5 h 39 min,
-rebuilding the top to the same databases as runs top-route-3 and
-top-eco-3, and ending with the top's misses and the tile's utilization as
-its failures (runs/signoff_4.rst). Built stage by stage, the top `murrelet_pa`
-is routed to GDS with its ECO stage (runs top-route-3 and top-eco-3) and
-has the misses listed in `signoff/pending`. The RTL is frozen
-(doc/plan.rst, section 11.1), with three later changes made for reports,
-and the outline that puts the routed tile at 52% is stated there. Both
-layouts still have the first outline, so the tile's routed utilization is
-47.3%.
+The design is **not signed off**. Both levels are now built on the
+outline frozen in the specification (doc/plan.rst, section 11.1; tile die
+86.238 x 86.40 um, top die 386.952 x 257.968 um), stage by stage from the
+checkout's own build folder as `make signoff` runs them (runs
+tile-route-3 and top-route-4, runs/closure_1.rst). The tile routes at
+52.11%, and its whole sign-off run passed 26 checks and failed on one
+net's slew (414 ps against 320), which the tile's ECO stage now repairs
+(trial, not yet signed off). The top's whole sign-off run on top-route-4
+is given below and in runs/closure_1.rst. No `make signoff` from a clean
+clone has run on the frozen outline yet; the last one, release-3 at commit
+76a3ea4, built the first outline (tile SIGNOFF PASS, top SIGNOFF OPEN,
+runs/signoff_4.rst). The RTL is frozen (plan 11.1), with three later
+changes made for reports.
 
 ## Targets and results
 
 The table gives each target against the latest measurement, with the run
-that made it (`runs/README.md` lists the runs; `runs/signoff_1.rst` to
-`runs/signoff_4.rst` the sign-off runs). Tile figures are from runs
-release-2 and release-3 (`make signoff` in clean clones of commits 1495b67
-and 76a3ea4, the same layout as release-1), top figures from run top-eco-3
-(top-route-3 at commit d7197be with the ECO stage of be74d33, signed off at
-ac1e455's SDC), whose final database release-3 rebuilt byte for byte,
-unless named. Figures of the top rest on the typical-only SRAM model, so
-they are estimates.
+that made it (`runs/README.md` lists the runs, `runs/closure_1.rst`
+records tile-route-3 and top-route-4). Tile figures are from tile-route-3
+(commit fbb41c4 with the ECO stage of 9610da5) and top figures from
+top-route-4 (commits 9610da5 and 5c6a937, on tile-route-3's views), both
+on the frozen outline and signed off with `signoff run`, unless named.
+Figures of the top rest on the typical-only SRAM model, so they are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, INT8 dot product of 64 terms per tile | at most 80 cycles | 72 cycles | sign-off bench, run `test=workload` |
-| Bench runs on RTL and on both netlists | all pass | RTL: 15 of 15 (tile), 16 of 16 (top); gate-level 24 of 24 at each level | release-2, top-eco-3 |
-| Coverage, lines and branches | 90% | 100% and 100% (tile run) | release-2 |
-| Mutants caught | 85% and 70% | 100% and 100% | release-2 |
-| Core clock, placed, at SS | WNS within about -47 ps | tile 0.0 ps, top 0.0 ps (estimate) | tile-route-2, top-place-4 |
-| Core clock at SS, 5% OCV, tile | no negative slack | setup +0.4 ps, hold +3.2 ps | release-2 |
-| Core clock at SS, 5% OCV, top | no negative slack | setup -7.6 ps at 4 SRAM write-data pins, -18.9 ps at 23 `st_data` outputs; hold -10.5 ps (func FF) and -12.5 ps (shift FF) at scan hops, -31.9 ps at `scan_out` in shift (estimate) | top-eco-3 |
-| Tile port budget, clock pin to `sh_*_out` | at most 500 ps (plan 12.2) | met in sign-off's port timing | release-2 |
-| Tile cells after synthesis | 48,000 | 25,000 | release-2 |
-| Tile utilization after routing | 52% | 47.3% (first outline); 52.0% at global route on the 52% outline | release-2, tile-grt-52 |
-| SLVT share | at most 25% of cells | tile 0.92%, top 7.34% (own check) | release-2, top-eco-3 |
-| Channels between tiles | at most 10 um | 9.96 um | own check, top-eco-3 |
-| Static IR drop, tile and top | 0.5% and 2.5% | 0.42% and 1.42% (estimate at the top) | release-2, top-eco-3 |
-| Tile power at TT, workload | - | 4.29 mW | release-2 |
-| DRC and LVS | clean | tile clean; top clean | release-2, top-eco-3 |
-| Scan shift through every chain | all chains | 8 of 8 (tile, release-2), 16 of 16 (top, top-eco-3) | own check |
-| Skew between tiles' clock pins at FF | at most 30 ps (plan 12.2) | 14.05 ps | own check, top-eco-3 |
-| Clock-pin slew at TT | at most 60 ps | tile 29.4 ps, top 56.0 ps | release-2, top-eco-3 |
-| Port-register skew, core_clk | at most 46.9 ps | tile 11.5 ps, top 69.2 ps (load skid registers) | release-2, top-eco-3 |
+| Bench runs on RTL and on both netlists | all pass | RTL: 15 of 15 (tile), 16 of 16 (top); gate-level 24 of 24 at each level | tile-route-3, top-route-4 |
+| Coverage, lines and branches | 90% | passed at both levels | tile-route-3, top-route-4 |
+| Mutants caught | 85% and 70% | passed | tile-route-3 |
+| Core clock at SS, 5% OCV, tile | no negative slack | setup +5.7 ps, hold +3.9 ps | tile-route-3 |
+| Core clock at SS, 5% OCV, top | no negative slack | setup +3.4 ps; hold -2.3 ps (func FF) and -4.3 ps (shift FF) at one load-skid input, `ld_data[121]` (estimate) | top-route-4 |
+| Tile cells after synthesis | 48,000 | 25,000 | tile-route-3 |
+| Tile utilization after routing | 52% | 52.11% (own check) | tile-route-3 |
+| Die area (outline goal) | tile 7,414 to 7,460 um2; top 99,322 to 99,920 um2 | tile 7,451 um2; top 99,821 um2 | tile-route-3, top-route-4 |
+| SLVT share | at most 25% of cells | tile 0.87%, top 9.02% (own check) | tile-route-3, top-route-4 |
+| Channels between tiles | at most 10 um | 9.906 to 9.954 um (own check) | top-route-4 |
+| Static IR drop, tile and top | 0.5% and 2.5% | tile 0.39% | tile-route-3 |
+| Tile power at TT, workload | - | 4.32 mW | tile-route-3 |
+| DRC and LVS | clean | tile clean | tile-route-3 |
+| Scan shift through every chain | all chains | 8 of 8 (tile), 16 of 16 (top) (own check) | tile-route-3, top-route-4 |
+| Clock-pin slew at TT | at most 60 ps | top 79.1 ps at 5 load-skid registers | top-route-4 |
+| Port-register skew, core_clk | at most 46.9 ps | top 55.1 ps at SS (a store-stream read-index copy early) | top-route-4 |
+| Data slew | at most 320 ps | tile 414 ps on one net; top met | tile-route-3, top-route-4 |
 
 ## Open items
 
-Every failing item of the top's sign-off run and of the project's own
-checks stands in `signoff/pending` with its figure and cause. The main ones:
+Every failing item of the sign-off runs and of the project's own checks
+stands in `signoff/pending` with its figure, cause and the attempts made.
+The main ones:
 
-* `make signoff` takes 5 h 39 min on this machine (release-3: tile line
-  2 h 45 min, top flow 1 h 13 min, ECO stage 51 min, sign-off and flat
-  timing 50 min), so it has to be started at the beginning of a session.
-* The top's misses of top-eco-3 stand: hold by up to 12.5 ps on scan hops
-  into store-stream entries whose gates the ECO stage moved, 31.9 ps at
-  `scan_out` in shift mode, setup by 7.6 ps at four SRAM write-data pins
-  and 18.9 ps at `st_data`, and the load skid registers 69 ps from the
-  mean of the core port registers (limit 46.9 ps).
-* Their causes (runs/top_eco_4.rst): the ECO stage times a moved gate on
-  the routed SPEF, which has no wire to its new pin, so each move looked
-  about 20 ps better than it was and the registers behind it got too
-  little hold repair. Splicing the router's estimate into the SPEF
-  showed what the moves really gain, but the resizer then stopped
-  (EST-0104), so that is not yet in the stage. The stage now removes the
-  buffers that moves leave without loads, gives registers behind moved
-  gates 25 ps of hold margin, aims slew repair 10% under the limit (the
-  data-slew miss is gone in trial top-eco-4), and times the `scan_out`
-  ports in its shift-mode hold phase. The RTL now gives `st_data` four
-  copies of its read index and clocks the skid registers on `ld_ready`;
-  to global route that took the top from -49.9 to -11.2 ps, and it has
-  not yet been routed.
-* The routed tile is at 47.3%, not 52%. Plan 11.1 gives the outline for
-  52%; run tile-grt-52 routes it globally without overflow at -24.3 ps, and
-  neither level has been built on it to GDS.
+* The tile's one net over the slew limit (414 ps). The tile's ECO stage
+  now repairs slew on the routed parasitics and routes the changed nets
+  again; its trial on tile-route-3 repaired the net, and its incremental
+  route had not finished when this was written.
+* The top's hold at one load-skid input (`ld_data[121]`, -2.3 ps func,
+  -4.3 ps shift at FF), the clock-pin slew of five load-skid registers
+  (79.1 ps at TT) and the port-register skew (55.1 ps at SS). Two skid
+  registers sat 90 um from the rest of their leaf; the tree script now
+  gives such registers a buffer of their own, fed like the leaf's own
+  (judged at the tree stage only).
+* The top's SRAM write-data setup, -38.6 ps at the flow's finish, was
+  closed by the ECO stage (+3.4 ps worst setup at sign-off). Its cause is
+  the 100 ps lead of every SRAM's clock on the band; the buffer SRAMs now
+  take 70 ps (trial top-grt-8: -4.6 ps at global route against -23.3 ps),
+  in the next run.
+* `make signoff` has not run from a clean clone on the frozen outline.
+  Measured stage by stage here: tile line 2 h 05 min, top flow 1 h 27 min
+  to the routed finish, top ECO 55 min with its whole reroute, sign-off of
+  the top about 50 min, so a run takes about 5 h 30 min; the target is
+  5 h. The top ECO's whole reroute is the largest single item; an
+  incremental route as in the tile's ECO stage is the planned cut.
+* Router work in the tile: AO221x1 is 2% of the tile's cells and lies
+  under 26% of the router's second-pass violations (runs/closure_1.rst).
 
 ## Layout of the repository
 
@@ -137,9 +133,16 @@ both levels and the project's own checks: the netlist proof behind the
 top's exception at the tiles' `scan_in` pins (`make scan-in-loads`), scan
 shift simulation through every chain, the four-state simulation, flat
 timing across the hierarchy, routed tile utilization, channel width, SLVT
-share and clock reports. The tile's checks run while the top is built. In
-a clean clone the tile line took 2 h 45 min (runs/signoff_2.rst); the
-top then runs on 14 threads, and its checks that read only the databases
-run beside its sign-off (runs/signoff_4.rst).
+share and clock reports. The tile's checks run while the top is built. The
+tile line runs on 12 threads and took 2 h 05 min on the frozen outline
+(tile-route-3); the top then runs on 14 threads, and its checks that read
+only the databases run beside its sign-off (runs/signoff_4.rst).
+
+`make views` builds the hand-off views of both levels from the final
+databases into `build/views`, with a manifest, and reads them back in a
+fresh OpenROAD session (no missing cell, pin or net; the tile's Liberty
+arcs against its flat timing). `make views-check-bad` shows that the
+read-back rejects a LEF without a pin and a SPEF without a net
+(runs/views_dev.rst).
 `scripts/probes/clock_pin_slew.tcl` measures clock-pin slew at TT on any
 stage's database; it is a measurement, not a check.
