@@ -249,3 +249,16 @@ driver a buffer of its own, fed from the leaf's input net so that it passes
 as many stages as the rest; trial top-cts-9 on top-route-4's placement
 added 20 such buffers and met setup and hold (+4.8 ps) at the tree step.
 It has not been routed.
+
+Flat timing across the hierarchy (``make flat-timing``, tile-route-3's and
+top-route-4's netlists and parasitics) failed by much less than in
+release-3, on the same two paths as above and on one shift-only path:
+
+==========================  ====================  =========================================
+Figure                      release-3             tile-route-3 with top-route-4
+==========================  ====================  =========================================
+func SS setup               -12.8 ps              -0.44 ps, tile 7 lockup latch into a band SI
+func FF hold                -10.5 ps              -0.29 ps, ``ld_data[121]`` into the skid
+shift FF hold               -25.4 ps              -2.29 ps, the same input
+links between tiles         pass                  pass (worst setup +329.2 ps SS, hold +98.0 ps FF)
+==========================  ====================  =========================================

@@ -49,13 +49,14 @@ estimates.
 | Die area (outline goal) | tile 7,414 to 7,460 um2; top 99,322 to 99,920 um2 | tile 7,451 um2; top 99,821 um2 | tile-route-3, top-route-4 |
 | SLVT share | at most 25% of cells | tile 0.87%, top 9.02% (own check) | tile-route-3, top-route-4 |
 | Channels between tiles | at most 10 um | 9.906 to 9.954 um (own check) | top-route-4 |
-| Static IR drop, tile and top | 0.5% and 2.5% | tile 0.39% | tile-route-3 |
+| Static IR drop, tile and top | 0.5% and 2.5% | tile 0.39%, top 1.54% (estimate, with the bump plan written again for the frozen outline) | tile-route-3, top-route-4 |
 | Tile power at TT, workload | - | 4.32 mW | tile-route-3 |
 | DRC and LVS | clean | tile clean | tile-route-3 |
 | Scan shift through every chain | all chains | 8 of 8 (tile), 16 of 16 (top) (own check) | tile-route-3, top-route-4 |
 | Clock-pin slew at TT | at most 60 ps | top 79.1 ps at 5 load-skid registers | top-route-4 |
 | Port-register skew, core_clk | at most 46.9 ps | top 55.1 ps at SS (a store-stream read-index copy early) | top-route-4 |
 | Data slew | at most 320 ps | tile 414 ps on one net; top met | tile-route-3, top-route-4 |
+| Flat timing across the hierarchy | no negative slack | func SS setup -0.44 ps (a shift-only path), func FF hold -0.29 ps and shift FF hold -2.29 ps at `ld_data[121]`; every link between tiles passes (own check) | tile-route-3 with top-route-4 |
 
 ## Open items
 
