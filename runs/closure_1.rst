@@ -115,12 +115,22 @@ Scan shift (8 of 8 chains), the scan-in loads, the clock report and the
 routed utilization (52.11%, limit 50 to 54%) passed. The goal on
 ``die_area_um2`` passed at 7,451 um2.
 
-The tile's ECO stage now repairs slew on the routed parasitics, 10% under
-the limit, places the changed cells among locked neighbours and routes
-only the nets that changed; a route that stops on a pin without access
-point (DRT-1231) takes the nets of that pin's cell as well and runs again.
-Its trial on tile-route-3 (tile-eco-2, 3 threads) resized one cell and
-inserted two buffers on ``net4027``, and routed 4 nets again.
+A first answer was a slew phase in the tile's ECO stage: repair on the
+routed parasitics, 10% under the limit, legalize the changed cells among
+locked neighbours and route only the changed nets. Its trial on
+tile-route-3 (tile-eco-2, 3 threads beside the top) resized one cell and
+inserted two buffers on ``net4027``, but the incremental route did not
+converge: 212, 167 and 166 violations after its first three passes, over
+2 h 30 min. It was stopped, and the phase was taken out of the ECO stage.
+
+The net was already over the limit on the router's estimate at the end of
+the global-route step (400 ps at ``_36946_/B1``): the flow repairs slew
+before its setup and hold repair there, and not after. The tile's flow now
+repairs slew again after that repair, 10% under the limit, and routes the
+changed nets again globally (``flow/pa_tile/global_route_after.tcl``), so
+the detailed router sees the repaired net. On tile-route-3's global-routed
+database the same repair found one violation and inserted two buffers in
+that net.
 
 4 Gated branches at the top
 ===========================
@@ -231,7 +241,14 @@ Data slew                         330 ps                          met
 IR drop                           1.42%                           1.54% (VDD, with the new bumps)
 ================================  ==============================  ==============================
 
-Four rows of ``signoff/pending`` no longer failed and were removed
+The whole run gave::
+
+    SIGNOFF FAIL murrelet_pa (not signed off): 24 passed; failed: ir, slack, clocks, electrical, levels; open: record; not applicable: frozen, antenna, rebuilt, faults
+
+DRC (on 203 of the die's 1,014 windows) and LVS passed, and so did the goal
+on ``die_area_um2`` (99,821 um2). ``levels`` failed because the tile's own
+run had failed (section 3). Four rows of ``signoff/pending`` no longer
+failed and were removed
 (setup, output setup, output hold in shift and data slew). The IR check
 stopped in the whole run, because the bump plan had been written for the
 first outline and its points lay off the new straps; written again from

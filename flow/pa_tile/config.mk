@@ -99,7 +99,8 @@ export HOLD_SLACK_MARGIN = 8
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route_after.tcl
 
 # A violation report after each pass, so that the first passes can be read
 # by layer, cell and pin. The other arguments are the flow's own.

@@ -17,8 +17,8 @@ outline frozen in the specification (doc/plan.rst, section 11.1; tile die
 checkout's own build folder as `make signoff` runs them (runs
 tile-route-3 and top-route-4, runs/closure_1.rst). The tile routes at
 52.11%, and its whole sign-off run passed 26 checks and failed on one
-net's slew (414 ps against 320), which the tile's ECO stage now repairs
-(trial, not yet signed off). The top's whole sign-off run on top-route-4
+net's slew (414 ps against 320), which the tile's flow now repairs
+after its global route (not yet routed). The top's whole sign-off run on top-route-4
 is given below and in runs/closure_1.rst. No `make signoff` from a clean
 clone has run on the frozen outline yet; the last one, release-3 at commit
 76a3ea4, built the first outline (tile SIGNOFF PASS, top SIGNOFF OPEN,
@@ -41,7 +41,7 @@ estimates.
 | Throughput, INT8 dot product of 64 terms per tile | at most 80 cycles | 72 cycles | sign-off bench, run `test=workload` |
 | Bench runs on RTL and on both netlists | all pass | RTL: 15 of 15 (tile), 16 of 16 (top); gate-level 24 of 24 at each level | tile-route-3, top-route-4 |
 | Coverage, lines and branches | 90% | passed at both levels | tile-route-3, top-route-4 |
-| Mutants caught | 85% and 70% | passed | tile-route-3 |
+| Mutants caught | 85% and 70% | passed at both levels | tile-route-3, top-route-4 |
 | Core clock at SS, 5% OCV, tile | no negative slack | setup +5.7 ps, hold +3.9 ps | tile-route-3 |
 | Core clock at SS, 5% OCV, top | no negative slack | setup +3.4 ps; hold -2.3 ps (func FF) and -4.3 ps (shift FF) at one load-skid input, `ld_data[121]` (estimate) | top-route-4 |
 | Tile cells after synthesis | 48,000 | 25,000 | tile-route-3 |
@@ -51,9 +51,10 @@ estimates.
 | Channels between tiles | at most 10 um | 9.906 to 9.954 um (own check) | top-route-4 |
 | Static IR drop, tile and top | 0.5% and 2.5% | tile 0.39%, top 1.54% (estimate, with the bump plan written again for the frozen outline) | tile-route-3, top-route-4 |
 | Tile power at TT, workload | - | 4.32 mW | tile-route-3 |
-| DRC and LVS | clean | tile clean | tile-route-3 |
+| DRC and LVS | clean | tile clean; top clean | tile-route-3, top-route-4 |
 | Scan shift through every chain | all chains | 8 of 8 (tile), 16 of 16 (top) (own check) | tile-route-3, top-route-4 |
 | Clock-pin slew at TT | at most 60 ps | top 79.1 ps at 5 load-skid registers | top-route-4 |
+| Skew between tiles' clock pins at FF | at most 30 ps (plan 12.2) | 16.65 ps (own check) | top-route-4 |
 | Port-register skew, core_clk | at most 46.9 ps | top 55.1 ps at SS (a store-stream read-index copy early) | top-route-4 |
 | Data slew | at most 320 ps | tile 414 ps on one net; top met | tile-route-3, top-route-4 |
 | Flat timing across the hierarchy | no negative slack | func SS setup -0.44 ps (a shift-only path), func FF hold -0.29 ps and shift FF hold -2.29 ps at `ld_data[121]`; every link between tiles passes (own check) | tile-route-3 with top-route-4 |
@@ -64,10 +65,11 @@ Every failing item of the sign-off runs and of the project's own checks
 stands in `signoff/pending` with its figure, cause and the attempts made.
 The main ones:
 
-* The tile's one net over the slew limit (414 ps). The tile's ECO stage
-  now repairs slew on the routed parasitics and routes the changed nets
-  again; its trial on tile-route-3 repaired the net, and its incremental
-  route had not finished when this was written.
+* The tile's one net over the slew limit (414 ps). It was already over
+  the limit on the router's estimate after the global route's timing
+  repair, which the flow's slew repair precedes. The tile's flow now
+  repairs slew again after that step; a repair in the ECO stage with an
+  incremental route did not converge (trial tile-eco-2) and was taken out.
 * The top's hold at one load-skid input (`ld_data[121]`, -2.3 ps func,
   -4.3 ps shift at FF), the clock-pin slew of five load-skid registers
   (79.1 ps at TT) and the port-register skew (55.1 ps at SS). Two skid

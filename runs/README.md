@@ -41,7 +41,7 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | grt-trial-6 | murrelet_pa | top-grt-5's tree (3 threads), global route with gated branches and tile zones balanced on a first route and shift-mode hold repaired | -0.5 | - | +4.7; shift +3.9 | 0 | - | - | - | closure_1.rst |
 | tile-route-3 | pa_tile | frozen outline, target density 0.545: to GDS and ECO on 12 threads in 2 h 05 min; whole sign-off run: SIGNOFF FAIL on one net's slew (414 ps) and the record | +5.7 | 0 | +3.9 | 0 | 0 | 3,691 (52.11%) | 27,514 | closure_1.rst |
 | top-place-7 | murrelet_pa | frozen outline on tile-route-3's tree views (3 threads), to global route | -16.4 at global route | -74.9 | +3.6 | 0 | - | - | - | closure_1.rst |
-| tile-eco-2 | pa_tile | tile-route-3's ECO with slew repair and an incremental route of the changed nets (3 threads, trial) | - | - | - | - | - | - | - | closure_1.rst |
+| tile-eco-2 | pa_tile | tile-route-3's ECO with slew repair and an incremental route of the changed nets (3 threads, trial): stopped after 2 h 30 min, the route not converging (212, 167, 166 violations) | - | - | - | - | 166 router violations | - | - | closure_1.rst |
 | top-route-4 | murrelet_pa | frozen outline on tile-route-3's views, 14 threads: gates and zones balanced on a first global route, shift hold before routing, routed clean, ECO stage with no clock change and a whole reroute; whole sign-off run | +3.4 (sign-off; -38.6 flow's finish before the ECO) | - | -2.3 func FF, -4.3 shift FF, at one skid input | 0 | 0 router violations | - | 17,727 | closure_1.rst |
 | top-grt-8 | murrelet_pa | top-route-4's placement, buffer SRAMs 61 ps ahead of the band (4 threads), to global route | -4.6 | - | +2.8 | 0 | - | - | - | closure_1.rst |
 | top-cts-9 | murrelet_pa | top-route-4's placement, far leaf registers buffered (4 threads), tree stage | 0.0 | 0 | +4.8, 854 hold buffers | - | - | - | - | closure_1.rst |
