@@ -128,9 +128,10 @@ the global-route step (400 ps at ``_36946_/B1``): the flow repairs slew
 before its setup and hold repair there, and not after. The tile's flow now
 repairs slew again after that repair, 10% under the limit, and routes the
 changed nets again globally (``flow/pa_tile/global_route_after.tcl``), so
-the detailed router sees the repaired net. On tile-route-3's global-routed
-database the same repair found one violation and inserted two buffers in
-that net.
+the detailed router sees the repaired net. Trial tile-grt-4 ran the
+global-route step again on tile-route-3's tree with it (8 threads): the
+step found that one violation, inserted two buffers and left none. The
+tile has not been routed with it.
 
 4 Gated branches at the top
 ===========================

@@ -45,6 +45,7 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | top-route-4 | murrelet_pa | frozen outline on tile-route-3's views, 14 threads: gates and zones balanced on a first global route, shift hold before routing, routed clean, ECO stage with no clock change and a whole reroute; whole sign-off run | +3.4 (sign-off; -38.6 flow's finish before the ECO) | - | -2.3 func FF, -4.3 shift FF, at one skid input | 0 | 0 router violations | - | 17,727 | closure_1.rst |
 | top-grt-8 | murrelet_pa | top-route-4's placement, buffer SRAMs 61 ps ahead of the band (4 threads), to global route | -4.6 | - | +2.8 | 0 | - | - | - | closure_1.rst |
 | top-cts-9 | murrelet_pa | top-route-4's placement, far leaf registers buffered (4 threads), tree stage | 0.0 | 0 | +4.8, 854 hold buffers | - | - | - | - | closure_1.rst |
+| tile-grt-4 | pa_tile | tile-route-3's tree, global-route step with slew repaired after its timing repair (8 threads) | - | - | - | 0 | - | - | - | closure_1.rst |
 
 Pictures: `pa_tile_placed.png` (tile-route-3, cells coloured by unit),
 `murrelet_pa_placed.png` (top-place-2), `pa_tile_routed.png` (tile-route-3)
