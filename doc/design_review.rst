@@ -283,9 +283,12 @@ Every landing runs ``make ci``: the model's tests, the four-state
 simulation, ``signoff run --only lock,design,bench,coverage,mutants`` at
 both levels, the tile's flow through placement with ``check_place.tcl`` and
 ``scripts/check_floorplan.py``, and ``signoff run --early`` at both levels.
-Release-3 is the latest ``make signoff`` from a clean clone. Its top
-figures equal run top-eco-3's and rest on the typical-only SRAM view, so
-they are estimates.
+Release-4 is the ``make signoff`` from a clean clone behind release 1.0,
+on the frozen outline. Its top figures rest on the typical-only SRAM view,
+so they are estimates. Figures for a group of ports were read by
+``scripts/probes/port_margins.py`` on the netlists and parasitics that
+sign-off extracted in release-4; the worst figure of each level is
+sign-off's own.
 
 .. list-table::
    :header-rows: 1
@@ -300,84 +303,82 @@ they are estimates.
        setup uncertainty
      - ``signoff`` checks ``sdc`` (period, uncertainty and derates at three
        corners) and ``slack`` (setup in ``func`` at SS), both levels
-     - Tile +0.4 ps, top -18.9 ps at ``st_data`` and -7.6 ps at
-       registers (release-3; top in ``signoff/pending``)
+     - Tile +15.0 ps; top -33.1 ps at eight ``st_data`` outputs and -0.16
+       ps at one SRAM write-data pin (release-4; top in
+       ``signoff/pending``)
    * - R2
      - Hold at FF with 8 ps of uncertainty
      - ``signoff`` checks ``sdc`` and ``slack`` (hold in ``func`` at FF),
        both levels
-     - Tile +5.2 ps, top -10.5 ps (release-3; top in
-       ``signoff/pending``)
+     - Tile +4.8 ps, top +5.6 ps (release-4)
    * - R3
      - ``fabric_clk`` at 2.5 ns, 75 ps and 10 ps of uncertainty,
        asynchronous to ``core_clk``
      - ``signoff`` checks ``sdc``, ``slack`` and ``crossings`` (every
        crossing listed with its scheme); ``constrained`` (every path
        between the clocks timed or bounded)
-     - AHB-Lite ports +351.6 ps of setup at SS and +15.6 ps of hold at FF;
-       52 crossings, none unlisted (release-3)
+     - AHB-Lite inputs +551.8 ps and outputs +331.5 ps of setup at SS,
+       +19.0 ps and +67.6 ps of hold at FF; 52 crossings, none unlisted
+       (release-4)
    * - R4
      - Modes ``func`` and ``shift`` (both clocks at 10 ns, ``scan_en``
        high)
      - Both modes in every ``signoff`` run: ``sdc``, ``constrained`` (no
        unconstrained endpoint) and ``slack``; ``check_place.tcl`` in both
        modes in CI
-     - ``shift``: tile setup +4,551.7 ps and hold +3.2 ps; top setup
-       +4,344.4 ps, hold -12.5 ps and -31.9 ps at ``scan_out``
-       (release-3; top in ``signoff/pending``)
+     - ``shift``: tile setup +4,566.5 ps and hold +2.8 ps; top setup
+       +4,339.8 ps and hold +3.6 ps (release-4)
    * - R5
      - Load stream inputs 375 ps, store stream outputs 420 ps
      - ``signoff`` check ``slack`` (input and output items) against the
        limits' port budgets
-     - Load stream +20.6 ps setup and -3.7 ps hold at ``ld_data[64]``;
-       ``st_data`` -18.9 ps (release-3; in ``signoff/pending``)
+     - Load stream +71.4 ps setup and +9.6 ps hold; ``st_data`` -33.1 ps
+       (release-4; in ``signoff/pending``)
    * - R6
      - AHB-Lite inputs and outputs 1.25 ns
      - ``signoff`` check ``slack``
-     - Inputs +544.4 ps setup, +15.6 ps hold; outputs +351.6 ps setup,
-       +77.7 ps hold (release-3)
+     - Inputs +551.8 ps setup, +19.0 ps hold; outputs +331.5 ps setup,
+       +67.6 ps hold (release-4)
    * - R7
      - Tile port budgets from the clock pin (specification, section 12.2)
      - ``signoff`` check ``slack`` at the tile, ports timed against the
        pin
-     - ``sh_*_out`` +21.0 ps setup and +9.9 ps hold, ``sh_*_in`` +55.2 ps
-       setup (release-3)
+     - ``sh_*_out`` +24.0 ps setup and +12.1 ps hold, ``sh_*_in`` +59.8 ps
+       setup (release-4)
    * - R8
      - Registers on port paths within 5% of the period of their mean
        arrival
      - ``signoff`` check ``clocks`` (``port_skew``)
-     - Tile 11.5 ps; top 69.2 ps at the load skid registers against
-       46.9 ps (release-3; in ``signoff/pending``)
+     - Tile 13.5 ps; top 36.8 ps against 46.9 ps (release-4)
    * - R9
      - Tile utilization 52% after routing
      - ``make tile-utilization`` at sign-off (52% within 2 points);
        ``scripts/check_floorplan.py`` in CI (placed between 52% / 1.24 and
        52%)
-     - 47.30% on the first outline (release-3, fails); 52.0% at global
-       route on the frozen outline (tile-grt-52)
+     - 52.12% routed on the frozen outline (release-4)
    * - R10
      - Plain channels between tiles, at most 10 um
      - ``make channel-width`` at sign-off; ``scripts/check_floorplan_top.py``
        (width, and no cell in a channel) with the top's flow through
        placement, outside CI
-     - Six channels of 9.96 um (release-3)
+     - Six channels of 9.906 to 9.954 um (release-4)
    * - R11
      - Tiles route on M1 to M6, the top on M1 to M7, M8 and M9 carry
        power
      - ``signoff`` check ``routing`` (``top_layer``, ``top_supply_layer``);
        routing settings in ``scripts/check_floorplan.py`` in CI
-     - No net above M6 in the tile, none above M7 and no supply above M9
-       at the top (release-3)
+     - No net above M6 in the tile, none above M7 and no supply above M9 at
+       the top (release-4)
    * - R12
      - Static IR drop within 3% per rail, 0.5% in the tile and 2.5% at the
        top, each SRAM at 3 mW
      - ``signoff`` check ``ir`` at both levels, with the bump plan as
        ``power.sources`` and ``power.macro_mw`` in the limits
-     - Tile 0.423%, top 1.421% (release-3, top an estimate)
+     - Tile 0.397%, top 1.742% (release-4, top an estimate)
    * - R13
      - SLVT at most 25% of the cells of each level
      - ``make slvt-share`` at sign-off; ``check_place.tcl`` in CI
-     - Tile 0.92%, top 7.34% (release-3)
+     - Tile 0.87%, top 9.20% (release-4)
    * - R14
      - Full scan
      - ``scripts/scan_sim/run.py`` (``make scan-tile``, ``make
@@ -385,14 +386,14 @@ they are estimates.
        ``scripts/check_floorplan.py`` in CI (every flip-flop a scan
        flip-flop on a chain ending in a lockup latch)
      - 8 of 8 tile chains (407 and 408 flip-flops), 16 of 16 top chains
-       (1,779 to 1,785) (release-3)
+       (1,779 to 1,784) (release-4)
    * - R15
      - Clock gating throughout, gates in test with ``scan_en``
      - ``scripts/check_floorplan.py`` in CI (``scan_en`` drives the SE
        pin of every flip-flop and clock gate of the placed tile); the scan
        shift simulation shifts through the registers behind the gates of
        both levels
-     - 37 gates in each tile and 15 in the band (release-3 netlists). The
+     - 37 gates in each tile and 15 in the band (release-4 netlists). The
        top's gates are checked only through the shift simulation.
    * - R16
      - Register-file rows clock-gated on their write enables
@@ -401,8 +402,8 @@ they are estimates.
        bench run at RTL; ``signoff`` checks ``rtl`` and ``equiv`` (every
        register's clock equal to the RTL's)
      - 12 of 12 bench runs pass at both levels; 3,261 of 3,261 register
-       clocks proved (release-3). No check counts the row gates in the
-       layout.
+       clocks proved in the tile (release-4). No check counts the row gates
+       in the layout.
    * - R17
      - An instruction reaches the register-file write in every tile at
        most five cycles after issue
@@ -410,31 +411,31 @@ they are estimates.
        the issue register by one edge) and ``pa_tile`` (writes two edges
        after the tile's ports), in every bench run at RTL;
        ``test=review`` (16 consecutive row loads)
-     - Write at edge 4; 12 of 12 bench runs pass (release-3)
+     - Write at edge 4; 12 of 12 bench runs pass (release-4)
    * - R18
      - An edge PE's shift lands in the neighbouring tile in the same cycle
      - ``make flat-timing`` (the links between tiles at SS and FF, link
        3-4 reported); R7; ``test=shift``
-     - Link 3-4 +326.2 ps setup at SS, +155.9 ps hold at FF; worst link
-       +326.0 ps and +124.8 ps (release-3)
+     - Link 3-4 +382.5 ps setup at SS, +154.0 ps hold at FF; worst other
+       link +331.4 ps and +111.3 ps (release-4)
    * - R19
      - INT8 dot product of 64 terms per tile in at most 80 cycles,
        sustained
      - ``test=workload`` with operands streamed during the measurement;
        ``signoff`` goal ``bench_dot_cycles``
-     - 72 cycles (release-3)
+     - 72 cycles (release-4)
    * - R20
      - Each reset alone, in mid-traffic
      - ``test=resets``: a core reset and, separately, a fabric reset
        during a running program with the streams busy; the bench holds
        ``ld_ready`` and ``st_valid`` low through a core reset, and
        transfers offered during a fabric reset must not be taken
-     - Pass at RTL and on both netlists of both levels (release-3)
+     - Pass at RTL and on both netlists of both levels (release-4)
    * - R21
      - Each reset alone at its minimum length
      - ``test=resets``: a fabric reset of 12 ``fabric_clk`` cycles and a
        core reset of 32 ``core_clk`` cycles (at least 12 fabric cycles)
-     - Pass (release-3)
+     - Pass (release-4)
    * - R22
      - Both resets together at their minimum lengths from a random start
        state
@@ -442,13 +443,13 @@ they are estimates.
        random points of a running program; ``signoff`` check ``gatesim``
        runs every bench run on the synthesized and final netlists from
        three random register states and from all ones
-     - Pass, 24 of 24 gate-level runs at each level (release-3)
+     - Pass, 24 of 24 gate-level runs at each level (release-4)
    * - R23
      - Each reset in each cycle of a transfer between clocks
      - ``test=resets``: a core reset swept over 40 points, half a core
        period apart, across a core-bound AHB write; a fabric reset at each
        of 12 ``fabric_clk`` cycles of a ``START`` crossing
-     - Pass (release-3). No test sweeps both resets together across a
+     - Pass (release-4). No test sweeps both resets together across a
        crossing.
    * - R24
      - An access in the first cycle after each reset ends
@@ -456,9 +457,9 @@ they are estimates.
        while the fabric sees the reset, then retried), a load beat at the
        release of a core reset, and a load beat and AHB writes in the
        first cycle after a fabric reset
-     - Pass (release-3)
+     - Pass (release-4)
    * - R25
      - No control output unknown after reset
      - ``make xcheck`` (four-state Icarus simulation) in CI and at
        sign-off
-     - 195 samples, none unknown (release-3)
+     - 195 samples, none unknown (release-4)

@@ -24,11 +24,10 @@ Instance                           Cell                  Function
 ``u_seq.u_sram.u_macro``           ``fakeram_256x64``    instruction SRAM
 =================================  ====================  ====================
 
-Every figure below names the run that made it. Release-3 is the last
-``make signoff`` from a clean clone. It rebuilt the tile as in release-2
-and the top to the same final database as run top-eco-3. Figures of the
-top rest on the typical-only SRAM view and are estimates. Both layouts of
-release-3 still have the first outline (section 3.1).
+Every figure below names the run that made it. Release-4 is the
+``make signoff`` from a clean clone behind release 1.0, the first on the
+outline frozen in the specification (section 3.1). Figures of the top rest
+on the typical-only SRAM view and are estimates.
 
 2 Views
 =======
@@ -54,7 +53,7 @@ murrelet_pa    SDC, func and shift          the top's constraints in each mode
 
 The kit gives no layout for ``fakeram_256x64``, so the top GDS holds each
 SRAM as an empty cell. The chip merges the layout of the SRAM that replaces
-it and runs DRC and LVS again over it. Sign-off of release-3 traced the top
+it and runs DRC and LVS again over it. Sign-off of release-4 traced the top
 to the SRAMs' LEF pins only.
 
 3 Outline and pins
@@ -68,24 +67,22 @@ The outline was fixed at RTL freeze (*murrelet-pa specification*, section
 is at 52%. The top's width is four tile dies, three 10 um channels and
 6 um at each edge, and its height is two thirds of the width.
 
-=================  =====================================  =====================================
-Item               Frozen outline                         Release-3 layout (first outline)
-=================  =====================================  =====================================
-Tile die           86.238 x 86.40 um                      90.504 x 90.45 um
-Top die            386.952 x 257.968 um                   404.016 x 269.344 um
-Band               91.984 to 165.984 um                   97.672 to 171.672 um
-Keep-out           277.118 to 302.118 um by               289.916 to 314.916 um by
-                   116.484 to 141.484 um                  122.172 to 147.172 um
-Channels           at most 10 um                          9.96 um
-=================  =====================================  =====================================
+=================  =====================================
+Item               Frozen outline, built in release-4
+=================  =====================================
+Tile die           86.238 x 86.40 um
+Top die            386.952 x 257.968 um
+Band               y 91.984 to 165.984 um
+Keep-out           x 277.118 to 302.118 um by
+                   y 116.484 to 141.484 um
+Channels           9.906 to 9.954 um (at most 10 um)
+=================  =====================================
 
-The frozen outline has been taken through global route for the tile only
-(run tile-grt-52). Neither level has been built on it to GDS, so the
-positions in section 3.2 and the keep-out of the right-hand column come
-from release-3. The floorplan script ``flow/murrelet_pa/floorplan.py``
-derives the band, the tile rows and the keep-out from the tile's LEF, and
-the frozen column above is what it writes for the tile of the frozen
-outline.
+The floorplan script ``flow/murrelet_pa/floorplan.py`` derives the band,
+the tile rows and the keep-out from the tile's LEF. Runs before release-4
+(release-3 and earlier) used a first outline with a tile die of 90.504 x
+90.45 um and a top die of 404.016 x 269.344 um; none of their figures is
+used here.
 
 The bottom row holds tiles 0 to 3 from west to east in R0, and the top
 row holds tiles 4 to 7 from east to west in R180. Every SRAM lies in the
@@ -96,23 +93,23 @@ band.
 
 Pins are placed from the data flow by ``flow/murrelet_pa/pins.tcl`` after
 the tiles are placed. They are grouped by interface as below, with the
-positions of release-3.
+positions of release-4 (pin centres).
 
 ====================================  ======  =======  ==========================================
-Pins                                  Edge    Layer    Position in release-3
+Pins                                  Edge    Layer    Position in release-4
 ====================================  ======  =======  ==========================================
-``ld_valid``, ``ld_ready``,           west    M4       y 98.8 to 131.4 um, bottom of the band
+``ld_valid``, ``ld_ready``,           west    M4       y 93.1 to 125.7 um, bottom of the band
 ``ld_data``
-``scan_en``, ``scan_in[15:8]``,       west    M4       y 131.6 to 137.7 um, middle of the band
+``scan_en``, ``scan_in[15:8]``,       west    M4       y 126.0 to 132.0 um, middle of the band
 ``scan_out``
-``st_ready``, ``st_valid``,           west    M4       y 138.0 to 170.6 um, top of the band
+``st_ready``, ``st_valid``,           west    M4       y 132.3 to 164.8 um, top of the band
 ``st_data``
-``scan_in[7:0]``                      west    M4       y 13.8 to 91.1 um, level with tile 0's
+``scan_in[7:0]``                      west    M4       y 12.0 to 85.7 um, level with tile 0's
                                                        ``scan_in`` pins
-``fabric_rst_n``, AHB-Lite inputs,    south   M5, M7   x 197.5 to 203.1 um, channel between
+``fabric_rst_n``, AHB-Lite inputs,    south   M5, M7   x 189.0 to 194.6 um, channel between
 ``fabric_clk``                                         tiles 1 and 2
-AHB-Lite outputs, ``irq``             south   M5, M7   x 203.2 to 206.4 um, same channel
-``core_rst_n``, ``core_clk``          north   M5       x 201.5 and 202.4 um, channel between
+AHB-Lite outputs, ``irq``             south   M5, M7   x 194.6 to 197.8 um, same channel
+``core_rst_n``, ``core_clk``          north   M5       x 193.0 and 193.9 um, channel between
                                                        tiles 6 and 5
 ====================================  ======  =======  ==========================================
 
@@ -136,7 +133,7 @@ top routes signals on M1 to M7. M8 and M9 carry only the top's power mesh,
 and M7 straps carry it down to the tiles' M6 pins. The chip routes no
 signal over the block. Over it, the chip may use M8 and M9 only for power,
 by bumps that land on the block's M9 straps (section 5.1). Sign-off of
-release-3 found no net above M6 in the tile and none above M7 at the top.
+release-4 found no net above M6 in the tile and none above M7 at the top.
 
 3.4 Keep-out
 ------------
@@ -145,7 +142,7 @@ The chip's process and temperature monitor sits in a 25 x 25 um keep-out
 in the band, east of centre, on the line of the channel between tiles 2
 and 3. The block places no cell there and has a routing blockage over it
 on every routing layer. The power grid is cut around it as well, so that
-in release-3 the M9 straps stop 1 um short of its edges and no wire of the
+in release-4 the M9 straps stop 1 um short of its edges and no wire of the
 block, signal or supply, overlaps it. Only the monitor and its own
 connections, which the chip provides, may enter it. The block has no pin
 for the monitor.
@@ -174,18 +171,19 @@ on-chip variation and at FF. In the ``shift`` mode both clocks run at 10 ns
 from one tester clock, in phase.
 
 The clock reaches the block's registers after the insertion below
-(release-3, estimate). The port budgets of section 4.4 count from the mean
-arrival at the port registers, so the chip adds that insertion when it
-times the paths to and from the block. A dash marks a figure that the run
-did not report.
+(release-4, estimate; the means are sign-off's, the ranges the project's
+clock report). The port budgets of section 4.4 count from the mean arrival
+at the port registers, so the chip adds that insertion when it times the
+paths to and from the block. A dash marks a figure that the run did not
+report.
 
 ======================================  ================  ================  ================
 Clock arrival                           SS (ps)           TT (ps)           FF (ps)
 ======================================  ================  ================  ================
-``core_clk``, port registers, mean      441.6             338.5             281.1
-``fabric_clk``, port registers, mean    177.8             130.0             104.9
-``core_clk``, tile clock pins           264.0 to 277.7    -                 160.3 to 174.4
-``core_clk``, SRAM clock pins           282.2 to 368.4    -                 155.5 to 221.6
+``core_clk``, port registers, mean      411.8             314.9             261.0
+``fabric_clk``, port registers, mean    181.4             132.4             106.9
+``core_clk``, tile clock pins           255.1 to 269.7    -                 160.8 to 171.2
+``core_clk``, SRAM clock pins           257.3 to 384.2    -                 141.9 to 232.3
 ======================================  ================  ================  ================
 
 4.2 Resets
@@ -223,23 +221,22 @@ Every flip-flop is a scan flip-flop. The block has sixteen chains, with
 ``scan_en`` common to all. Chain c (0 to 7) runs through chain c of tiles 0
 to 3, and chain 8 + c through chain c of tiles 4 to 7. The band's own
 flip-flops join each chain behind its last tile, so every chain ends at its
-``scan_out`` in the band. The lengths below are those of release-3's
-placement log, where the scan stitch scripts (``flow/common/scan_stitch.tcl``
-in the tile, ``flow/murrelet_pa/scan_stitch.tcl`` at the top) print each
-chain. Each row gives top chains c and 8 + c, whose total is four tile
-chains and the chain's band flip-flops. The scan shift simulation of
-release-3 shifted through all sixteen and read 1,779 to 1,785 flip-flops.
+``scan_out`` in the band. The lengths below are those that the scan shift
+simulation of release-4 read on the final netlists of both levels
+(``scripts/scan_sim/run.py``), which shifted through all sixteen chains.
+Each row gives top chains c and 8 + c, whose total is four tile chains and
+the chain's band flip-flops.
 
 ===  ==========  ===========  ============  ===============  ================
 c    Tile chain  Band, c      Total, c      Band, 8 + c      Total, 8 + c
 ===  ==========  ===========  ============  ===============  ================
 0    407         151          1,779         151              1,779
-1    408         151          1,783         151              1,783
-2    407         151          1,779         151              1,779
-3    408         149          1,781         151              1,783
-4    408         153          1,785         151              1,783
-5    407         151          1,779         151              1,779
-6    408         151          1,783         151              1,783
+1    408         152          1,784         152              1,784
+2    407         152          1,780         152              1,780
+3    408         152          1,784         152              1,784
+4    408         152          1,784         152              1,784
+5    407         152          1,780         152              1,780
+6    408         152          1,784         152              1,784
 7    408         152          1,784         152              1,784
 ===  ==========  ===========  ============  ===============  ================
 
@@ -248,10 +245,10 @@ its ``scan_out``, because the channels hold no cells and the link to the
 next tile has no other hold margin. In the band, core flip-flops come first
 in each chain and ``fabric_clk`` flip-flops after them, behind a
 negative-level lockup latch, so a chain changes clock at most once in the
-band. Release-3 has 15 such latches.
+band. The top's netlist of release-4 has 12 such latches.
 
 Shift runs at 100 MHz with ``scan_en`` high, and the longest chain takes
-1,785 shift cycles. ``scan_en`` is static in the ``func`` mode and must be
+1,784 shift cycles. ``scan_en`` is static in the ``func`` mode and must be
 held at 0 there. The top's SDC times the links into the tiles' ``scan_in``
 pins in ``shift`` only, which holds because with ``scan_en`` at 0 a
 tile's ``scan_in`` reaches no register (``make scan-in-loads`` shows this
@@ -260,7 +257,7 @@ on the tile's final netlist in every sign-off run).
 Clock gates are ASAP7 ``ICGx*`` cells behind the wrapper
 ``cell_clock_gate``, with SE on ``scan_en``, so every gate is open in
 shift. Each register-file row has its own gate, enabled when port D or
-port W writes the row. The netlists of release-3 hold 37 gates in each tile
+port W writes the row. The netlists of release-4 hold 37 gates in each tile
 and 15 in the band.
 
 4.4 Port budgets
@@ -304,17 +301,17 @@ each net, above M8 straps of the same pitch and M7 straps at 8.64 um. Each
 rail is fed only at its bumps. ``flow/murrelet_pa/bumps.py`` lays out one
 square lattice per rail, at most 50 um apart, with the VSS lattice offset
 by half a pitch from the VDD lattice, and writes the pads as source points
-into ``signoff/murrelet_pa.bumps.toml``. The plan of release-3 is given
-below. The lattice is laid out again from the die when the outline changes.
+into ``signoff/murrelet_pa.bumps.toml``. The plan for the frozen outline,
+used by release-4, is given below. The lattice is laid out again from the
+die when the outline changes.
 
 =========================  ====================================================
-Item                       Release-3
+Item                       Release-4
 =========================  ====================================================
-Bumps per rail             9 x 6, pitch 44.891 um
-First bump                 VDD at (11.2, 11.2) um, VSS at (33.7, 33.7) um
+Bumps per rail             8 x 6, pitch 48.369 x 42.995 um
 Pad                        16 um square on the M9 straps of its rail
 Source points              every 4 um along each strap under a pad,
-                           420 for VDD and 357 for VSS
+                           357 for VDD and 357 for VSS
 =========================  ====================================================
 
 5.2 IR drop
@@ -328,8 +325,8 @@ in the chip's grid above M9 is outside the figures below.
 ================  =======  ==================  ==================  ==========================
 Level             Limit    VDD                 VSS                 Run
 ================  =======  ==================  ==================  ==========================
-``pa_tile``       0.5%     0.413%              0.423%              release-3
-``murrelet_pa``   2.5%     1.421% (9.95 mV)    1.297% (9.08 mV)    release-3, estimate
+``pa_tile``       0.5%     0.393% (2.75 mV)    0.397% (2.78 mV)    release-4
+``murrelet_pa``   2.5%     1.484% (10.4 mV)    1.742% (12.2 mV)    release-4, estimate
 ================  =======  ==================  ==================  ==========================
 
 5.3 Power on the workload
@@ -337,18 +334,18 @@ Level             Limit    VDD                 VSS                 Run
 
 Power is taken at TT from the activity of the bench run ``test=workload``
 (2,143.9 ns), without glitch power, since that run has no cell delays. The
-figures of release-3 are given below. The top counts each tile at the
+figures of release-4 are given below. The top counts each tile at the
 tile's own figure and each SRAM at what its Liberty view and the 3 mW
 allowance give, so the top's figures are estimates.
 
 ==============================================  ===========  ==========================
 Item                                            Power        Run
 ==============================================  ===========  ==========================
-``pa_tile``, total                              4.287 mW     release-3
-``murrelet_pa``, total                          95.78 mW     release-3, estimate
-``murrelet_pa``, eight tiles and nine SRAMs     88.66 mW     release-3, estimate
-``murrelet_pa``, own cells (clock 3.14 mW,      7.12 mW      release-3, estimate
-sequential 1.41 mW, combinational 2.57 mW)
+``pa_tile``, total                              4.33 mW      release-4
+``murrelet_pa``, total                          96.42 mW     release-4, estimate
+``murrelet_pa``, eight tiles and nine SRAMs     88.96 mW     release-4, estimate
+``murrelet_pa``, own cells (clock 3.25 mW,      7.45 mW      release-4, estimate
+sequential 1.49 mW, combinational 2.71 mW)
 ==============================================  ===========  ==========================
 
 6 What the chip must re-check
@@ -363,47 +360,53 @@ every path that touches an SRAM is an estimate. The chip must time the
 block again with the SS and FF views of the SRAM that replaces it, and
 with its layout merged. The tile's ``fd_wdata`` budget of 500 ps assumes
 ``rd_out`` valid 218 ps after the SRAM clock (240 ps with the derate). In
-release-3 the worst such path is -7.6 ps of setup at SS into the write
-data of ``u_feeder_3``'s SRAM, and the SRAMs' minimum period is met with
-780.5 ps to spare.
+release-4 the worst path into an SRAM is -0.16 ps of setup at SS into the
+write data of ``u_feeder_6``'s SRAM.
 
 6.2 Margins at the ports
 ------------------------
 
-The margins left at the top's ports in release-3 are given below (estimate).
-Setup is read at SS and hold at FF, in the ``func`` mode except for the
-scan ports, which are read in ``shift``.
+The margins left at the top's ports in release-4 are given below
+(estimate). Setup is read at SS and hold at FF, in the ``func`` mode except
+for the scan ports, which are read in ``shift``. They were measured by
+``scripts/probes/port_margins.py`` on the netlist and parasitics that the
+top's sign-off extracted; at ``st_data`` the probe reads 1.3 ps less than
+sign-off's -33.1 ps, which is the figure given.
 
 ====================================  ==============  =============  ====================================
 Ports                                 Setup, SS       Hold, FF       Worst path
 ====================================  ==============  =============  ====================================
-``ld_valid``, ``ld_data``             +20.6 ps        -3.7 ps        setup at the skid gate's enable,
-                                                                     hold into ``ld_data[64]``'s register
-``st_ready``                          +116.8 ps       +47.1 ps
-``ld_ready``                          +44.4 ps        +122.8 ps
-``st_valid``, ``st_data``             -18.9 ps        +80.6 ps       setup at ``st_data[124]``
-AHB-Lite inputs                       +544.4 ps       +15.6 ps       hold at ``ahb_hwrite``
-``fabric_rst_n``                      +554.6 ps       +120.6 ps
-AHB-Lite outputs, ``irq``             +351.6 ps       +77.7 ps
-``core_rst_n``                        +336.6 ps       not checked    against its one-period bound
-``scan_in`` (``shift``)               +7,967.2 ps     +146.6 ps
-``scan_out`` (``shift``)              +8,631.8 ps     -31.9 ps       ``fabric_clk`` chain ends
+``ld_valid``, ``ld_data``             +71.4 ps        +9.6 ps        setup at a load slot register,
+                                                                     hold into ``ld_data[65]``'s skid
+                                                                     register
+``st_ready``                          +67.2 ps        +39.1 ps
+``ld_ready``                          +60.1 ps        +138.6 ps
+``st_valid``, ``st_data``             -33.1 ps        +89.1 ps       setup from the read index copy
+                                                                     ``read_copy[10]`` to ``st_data[104]``
+AHB-Lite inputs                       +551.8 ps       +19.0 ps       hold at an address register
+``fabric_rst_n``                      +472.2 ps       +34.7 ps
+AHB-Lite outputs, ``irq``             +331.5 ps       +67.6 ps
+``core_rst_n``                        +407.4 ps       not checked    against its one-period bound
+``scan_in`` (``shift``)               +8,031.8 ps     +133.4 ps
+``scan_out`` (``shift``)              +8,581.5 ps     +20.1 ps
 ====================================  ==============  =============  ====================================
 
 The margins at the tile's ports, measured against its clock pin in
-release-3, are given below. They need no SRAM view.
+release-4, are given below. They need no SRAM view. They were measured by
+``scripts/probes/port_margins.py`` on the netlist and parasitics that the
+tile's sign-off extracted, with the tile's SDC in each mode.
 
 ====================================  ==============  =============
 Ports                                 Setup, SS       Hold, FF
 ====================================  ==============  =============
-``ins_*``, ``rst``, ``scan_en``       +18.4 ps        +13.8 ps
-``fd_wdata``                          +100.1 ps       +12.1 ps
-``sh_*_in``                           +55.2 ps        see 6.3
-``sh_*_out``                          +21.0 ps        +9.9 ps
-``fd_rdata``                          +0.4 ps         +158.6 ps
-``acc_sum``, ``acc_valid``            +28.6 ps        +170.9 ps
-``scan_in`` (``shift``)               +4,691.8 ps     +11.9 ps
-``scan_out`` (``shift``)              +4,551.7 ps     +5,144.4 ps
+``ins_*``, ``rst``, ``scan_en``       +22.5 ps        +13.2 ps
+``fd_wdata``                          +109.1 ps       +16.7 ps
+``sh_*_in``                           +59.8 ps        +58.9 ps
+``sh_*_out``                          +24.0 ps        +12.1 ps
+``fd_rdata``                          +15.0 ps        +165.9 ps
+``acc_sum``, ``acc_valid``            +28.4 ps        +173.6 ps
+``scan_in`` (``shift``)               +4,669.7 ps     +13.5 ps
+``scan_out`` (``shift``)              +4,566.5 ps     +5,148.0 ps
 ====================================  ==============  =============
 
 6.3 Links between tiles
@@ -413,21 +416,26 @@ The shift links between neighbouring tiles are timed across the hierarchy
 by ``scripts/signoff_checks/flat_timing.py``, on the netlists and parasitics
 of both levels. Link 3-4 runs up the east end of the band through
 top-level repeaters, and the others cross a channel. The figures of
-release-3 are given below (estimate). The budget of *murrelet-pa
+release-4 are given below (estimate). The budget of *murrelet-pa
 specification*, section 12.2, leaves 78 ps on link 3-4.
 
 =========================================  ==============  =============
 Link                                       Setup, SS       Hold, FF
 =========================================  ==============  =============
-Tile 3 to tile 4                           +326.2 ps       +155.9 ps
-Tile 4 to tile 3                           +345.2 ps       +159.9 ps
-Worst of the twelve channel links          +326.0 ps       +124.8 ps
-Scan links between tiles (``shift``)       +4,308.0 ps     +5,156.9 ps
+Tile 3 to tile 4                           +382.5 ps       +154.0 ps
+Tile 4 to tile 3                           +332.9 ps       +143.9 ps
+Worst of the twelve channel links          +331.4 ps       +111.3 ps
+Scan links between tiles (``shift``)       +4,301.4 ps     +5,158.8 ps
 =========================================  ==============  =============
 
-The worst path of the flat run in ``func`` at SS is -12.8 ps, from tile 3's
-lockup latch on chain 1 to a band flip-flop's SI pin. It carries data only
-in ``shift``, where it has over 4 ns of margin.
+The worst path of the flat run in ``func`` at SS is -11.19 ps, from the
+broadcast register ``u_bcast_3.ins_w_en`` into tile 0's ``word_w_en``. At
+the top the same path is timed to the tile's ``ins_w_en`` pin through the
+tile's Liberty view and passes; flat, it also counts the 14 hold buffers
+that the tile placed behind that input. The next two (-7.55 and -4.30 ps)
+start at tile 7's lockup latches and carry data only in ``shift``, where
+they have over 4 ns of margin. Flat hold passes in both modes (+4.77 ps in
+``func`` and +2.77 ps in ``shift``, at FF).
 
 The tile's Liberty views serve the top's sign-off, but two of their limits
 hide hold and setup at the tile's ports, so the links are judged by flat
@@ -451,42 +459,29 @@ margin at the tile ports, or time the block flat.
 7.1 Open items
 --------------
 
-The tile is signed off (``SIGNOFF PASS`` with 27 checks in release-3). The
-top is not. Its sign-off in release-3 ended ``SIGNOFF OPEN`` with 26 checks passed,
-and the project's own checks failed on flat timing and the tile's
-utilization. Each miss stands in ``signoff/pending`` with its figure, as
-below. The figures are those of top-eco-3, which release-3 reproduced.
+The tile is signed off (``SIGNOFF PASS`` with 28 checks in release-4). The
+top is not. Its sign-off in release-4 ended ``SIGNOFF FAIL`` with 27 checks
+passed, DRC, LVS, IR drop and hold among them. The project's own checks
+all passed except flat timing. Each miss stands in ``signoff/pending``
+with its figure, as below.
 
 ==================================  ==================================================================
-Item                                Figure
+Item                                Figure in release-4
 ==================================  ==================================================================
-Setup, ``func``                     -7.6 ps at SS, from ``u_bcast_0`` into the write data of
-                                    ``u_feeder_3``'s SRAM, 4 of 6,442 endpoints
-Output setup, ``func``              -18.9 ps at SS, read index to ``st_data``, 23 of 171 outputs
-Hold, ``func``                      -10.5 ps at FF on 22 endpoints, 13 of them scan hops in the
-                                    store stream and the sum counters, and 9 functional paths into
-                                    the load skid and the sum counters, among them the input
-                                    ``ld_data[64]`` at -3.7 ps
-Hold, ``shift``                     -12.5 ps at FF, the same paths, 38 endpoints
-Output hold, ``shift``              -31.9 ps at FF, ``fabric_clk`` chain ends to ``scan_out``,
-                                    7 of 171 outputs
-Port-register skew, ``core_clk``    load skid registers 69.2 ps from the mean at SS (limit 46.9 ps),
-                                    7 of 1,204 over
-Slew                                330 ps against 320 ps at the SE pin of
-                                    ``u_cdc.fabric_reset_held`` and its buffer, 4 pins
-Record                              figures of top-eco-3 differ from those recorded for top-route-1
-Flat timing                         ``func`` setup -12.8 ps at SS, ``func`` hold -10.5 ps and
-                                    ``shift`` hold -25.4 ps at FF
-Tile utilization                    47.3% routed against 52% on the first outline
+Output setup, ``func``              -33.1 ps at SS, from the store read index copy
+                                    ``read_copy[10]`` to ``st_data[104]``, 8 of 171 outputs
+Setup, ``func``                     -0.16 ps at SS, into the write data of ``u_feeder_6``'s SRAM,
+                                    1 of 6,466 endpoints
+Clock-pin slew                      241.8 ps at TT (limit 60 ps) at one reset-tree register,
+                                    ``u_reset.zone_tree[0].bottom_tile_reset``
+Flat timing                         ``func`` setup -11.19 ps at SS, broadcast into tile 0's
+                                    ``word_w_en`` (section 6.3)
 ==================================  ==================================================================
 
-Two changes are not yet in a routed top. The RTL gives each quarter of
-``st_data`` its own copy of the read index and enables the load skid's clock
-gate from ``ld_ready`` (run top-grt-5 reached -11.2 ps at global route),
-and the top's ECO stage now repairs hold at the ``scan_out`` ports in
-``shift``, which has been seen only in a probe cut before legalization. The
-frozen outline is built to global
-route for the tile only (run tile-grt-52, 52.0% at -24.3 ps).
+The run's sign-off also failed on three pending rows under which nothing
+failed any more (hold in both modes and port-register skew, all met) and
+held the top's record of figures open; the rows are removed and the
+record was written again from release-4's build.
 
 7.2 Running sign-off
 --------------------
@@ -495,8 +490,8 @@ route for the tile only (run tile-grt-52, 52.0% at -24.3 ps).
 to GDS with their ECO stages, and runs ``signoff`` on both levels and the
 project's own checks: ``make scan-in-loads``, the scan shift simulation
 through every chain, the four-state simulation, flat timing, routed tile
-utilization, channel width, SLVT share and clock reports. Release-3 took
-5 h 39 min and ended with exit status 2 on the items above.
+utilization, channel width, SLVT share and clock reports. Release-4 took
+4 h 47 min and ended with exit status 2 on the items above.
 ``make signoff-checks`` runs the same checks on an existing build. ``make
 views`` then builds the set of section 2 from the final databases. Only a
 run that gives ``SIGNOFF PASS`` at both levels, with every own check

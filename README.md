@@ -9,86 +9,124 @@ dot products of one- to eight-bit two's-complement operands and is built to
 close at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C, with full scan and clock
 gating.
 
-![routed top level, run top-route-4 on the frozen outline](runs/murrelet_pa_routed.png)
+![routed top level, run release-4 (release 1.0)](runs/murrelet_pa_routed.png)
 
-The design is **not signed off**. Both levels are now built on the
-outline frozen in the specification (doc/plan.rst, section 11.1; tile die
-86.238 x 86.40 um, top die 386.952 x 257.968 um), stage by stage from the
-checkout's own build folder as `make signoff` runs them (runs
-tile-route-3 and top-route-4, runs/closure_1.rst). The tile routes at
-52.11%, and its whole sign-off run passed 26 checks and failed on one
-net's slew (414 ps against 320), which the tile's flow now repairs
-after its global route (not yet routed). The top's whole sign-off run on top-route-4
-is given below and in runs/closure_1.rst. No `make signoff` from a clean
-clone has run on the frozen outline yet; the last one, release-3 at commit
-76a3ea4, built the first outline (tile SIGNOFF PASS, top SIGNOFF OPEN,
-runs/signoff_4.rst). The RTL is frozen (plan 11.1), with three later
-changes made for reports.
+## Release 1.0
+
+This is release 1.0 of murrelet-pa. Its figures come from run release-4:
+one `make signoff` from a clean clone on the outline frozen in the
+specification (doc/plan.rst, section 11.1; tile die 86.238 x 86.40 um, top
+die 386.952 x 257.968 um), followed by `make views` (runs/release_1.rst).
+The design, constraints and flow are those of commit b1ca209; the release
+commit 9a58bfa differs from it only in `signoff/pending` and a script that
+writes run excerpts, and the top's sign-off and every later check of the
+run ran at 9a58bfa.
+
+* **pa_tile is signed off**: `SIGNOFF PASS` with 28 checks passed, and
+  every own check of the tile passed (routed utilization 52.12%, scan shift
+  through 8 of 8 chains, `scan_in` loads, clock report).
+* **murrelet_pa is not signed off**: its sign-off run in release-4 ended
+  `SIGNOFF FAIL` with 27 checks passed, among them DRC, LVS, IR drop, hold
+  in both modes, port-register skew, bench, gate-level runs and mutants.
+  It failed on setup (one SRAM write-data pin and eight `st_data`
+  outputs) and on the clock-pin slew of one register; its record of
+  figures was still the first outline's. Three pending rows (hold in both
+  modes, port skew) had nothing left under them and failed as stale; they
+  are removed, the record is written again from this run, and each miss
+  stands in `signoff/pending` (Open items below). The top's figures rest
+  on the typical-only SRAM model, so they are estimates.
+* `make signoff` took 4 h 47 min from the clean clone to its last check,
+  within the 5 h goal.
+
+The RTL is frozen (plan 11.1), with the later changes listed there.
 
 ## Targets and results
 
-The table gives each target against the latest measurement, with the run
-that made it (`runs/README.md` lists the runs, `runs/closure_1.rst`
-records tile-route-3 and top-route-4). Tile figures are from tile-route-3
-(commit fbb41c4 with the ECO stage of 9610da5) and top figures from
-top-route-4 (commits 9610da5 and 5c6a937, on tile-route-3's views), both
-on the frozen outline and signed off with `signoff run`, unless named.
-Figures of the top rest on the typical-only SRAM model, so they are
-estimates.
+Each figure is from release-4 and was signed off with `signoff run`,
+unless the row names an own check. `runs/release_4_pa_tile.txt` and
+`runs/release_4_murrelet_pa.txt` are excerpts of the two sign-off reports,
+and `runs/README.md` lists every run.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, INT8 dot product of 64 terms per tile | at most 80 cycles | 72 cycles | sign-off bench, run `test=workload` |
-| Bench runs on RTL and on both netlists | all pass | RTL: 15 of 15 (tile), 16 of 16 (top); gate-level 24 of 24 at each level | tile-route-3, top-route-4 |
-| Coverage, lines and branches | 90% | passed at both levels | tile-route-3, top-route-4 |
-| Mutants caught | 85% and 70% | passed at both levels | tile-route-3, top-route-4 |
-| Core clock at SS, 5% OCV, tile | no negative slack | setup +5.7 ps, hold +3.9 ps | tile-route-3 |
-| Core clock at SS, 5% OCV, top | no negative slack | setup +3.4 ps; hold -2.3 ps (func FF) and -4.3 ps (shift FF) at one load-skid input, `ld_data[121]` (estimate) | top-route-4 |
-| Tile cells after synthesis | 48,000 | 25,000 | tile-route-3 |
-| Tile utilization after routing | 52% | 52.11% (own check) | tile-route-3 |
-| Die area (outline goal) | tile 7,414 to 7,460 um2; top 99,322 to 99,920 um2 | tile 7,451 um2; top 99,821 um2 | tile-route-3, top-route-4 |
-| SLVT share | at most 25% of cells | tile 0.87%, top 9.02% (own check) | tile-route-3, top-route-4 |
-| Channels between tiles | at most 10 um | 9.906 to 9.954 um (own check) | top-route-4 |
-| Static IR drop, tile and top | 0.5% and 2.5% | tile 0.39%, top 1.54% (estimate, with the bump plan written again for the frozen outline) | tile-route-3, top-route-4 |
-| Tile power at TT, workload | - | 4.32 mW | tile-route-3 |
-| DRC and LVS | clean | tile clean; top clean | tile-route-3, top-route-4 |
-| Scan shift through every chain | all chains | 8 of 8 (tile), 16 of 16 (top) (own check) | tile-route-3, top-route-4 |
-| Clock-pin slew at TT | at most 60 ps | top 79.1 ps at 5 load-skid registers | top-route-4 |
-| Skew between tiles' clock pins at FF | at most 30 ps (plan 12.2) | 16.65 ps (own check) | top-route-4 |
-| Port-register skew, core_clk | at most 46.9 ps | top 55.1 ps at SS (a store-stream read-index copy early) | top-route-4 |
-| Data slew | at most 320 ps | tile 414 ps on one net; top met | tile-route-3, top-route-4 |
-| Flat timing across the hierarchy | no negative slack | func SS setup -0.44 ps (a shift-only path), func FF hold -0.29 ps and shift FF hold -2.29 ps at `ld_data[121]`; every link between tiles passes (own check) | tile-route-3 with top-route-4 |
+| Target | Limit | Measured in release-4 |
+|---|---|---|
+| Throughput, INT8 dot product of 64 terms per tile | at most 80 cycles | 72 cycles (bench run `test=workload`) |
+| Bench runs on RTL and on both netlists | all pass | RTL: 15 of 15 (tile), 16 of 16 (top); gate-level 24 of 24 at each level |
+| Coverage, lines and branches | 90% | tile 100% and 100%; top 100% and 99.4% |
+| Mutants caught | 85% and 70% | tile 100% and 100%; top 100% and 100% |
+| Core clock at SS, 5% OCV, tile | no negative slack | setup +15.0 ps, hold +4.8 ps (func FF) and +2.8 ps (shift FF) |
+| Core clock at SS, 5% OCV, top | no negative slack | setup -0.16 ps at one SRAM write-data pin and -33.1 ps at 8 `st_data` outputs; hold +5.6 ps (func FF) and +3.6 ps (shift FF) (estimate) |
+| Tile cells after synthesis | 48,000 | 25,000 |
+| Tile utilization after routing | 52% | 52.12% (own check) |
+| Die area (outline goal) | tile 7,414 to 7,460 um2; top 99,322 to 99,920 um2 | tile 7,451 um2; top 99,821 um2 |
+| SLVT share | at most 25% of cells | tile 0.87%, top 9.20% (own check) |
+| Channels between tiles | at most 10 um | 9.906 to 9.954 um (own check) |
+| Static IR drop, tile and top | 0.5% and 2.5% | tile 0.397%; top 1.74% (VSS; VDD 1.48%) (estimate) |
+| Power at TT, workload | - | tile 4.33 mW; top 96.4 mW, of which 89.0 mW in the tiles and SRAMs (estimate) |
+| DRC and LVS | clean | tile clean; top clean |
+| Scan shift through every chain | all chains | 8 of 8 (tile), 16 of 16 (top) (own check) |
+| Clock-pin slew at TT | at most 60 ps | tile 32.1 ps; top 241.8 ps at one reset register, every other pin met |
+| Skew between tiles' clock pins at FF | at most 30 ps (plan 12.2) | 10.4 ps (own check) |
+| Port-register skew | at most 5% of the period | tile 13.5 ps; top 36.8 ps at SS (limit 46.9 ps) |
+| Data slew | at most 320 ps | met at both levels |
+| Flat timing across the hierarchy | no negative slack | func SS setup -11.19 ps from a broadcast register into tile 0; hold +4.77 ps (func FF) and +2.77 ps (shift FF); every link between tiles passes (own check) |
+| `make signoff` run time | 5 h | 4 h 47 min |
 
 ## Open items
 
-Every failing item of the sign-off runs and of the project's own checks
-stands in `signoff/pending` with its figure, cause and the attempts made.
-The main ones:
+Every failing item stands in `signoff/pending` with its figure, cause and
+the attempts made.
 
-* The tile's one net over the slew limit (414 ps). It was already over
-  the limit on the router's estimate after the global route's timing
-  repair, which the flow's slew repair precedes. The tile's flow now
-  repairs slew again after that step; a repair in the ECO stage with an
-  incremental route did not converge (trial tile-eco-2) and was taken out.
-* The top's hold at one load-skid input (`ld_data[121]`, -2.3 ps func,
-  -4.3 ps shift at FF), the clock-pin slew of five load-skid registers
-  (79.1 ps at TT) and the port-register skew (55.1 ps at SS). Two skid
-  registers sat 90 um from the rest of their leaf; the tree script now
-  gives such registers a buffer of their own, fed like the leaf's own
-  (judged at the tree stage only).
-* The top's SRAM write-data setup, -38.6 ps at the flow's finish, was
-  closed by the ECO stage (+3.4 ps worst setup at sign-off). Its cause is
-  the 100 ps lead of every SRAM's clock on the band; the buffer SRAMs now
-  take 70 ps (trial top-grt-8: -4.6 ps at global route against -23.3 ps),
-  in the next run.
-* `make signoff` has not run from a clean clone on the frozen outline.
-  Measured stage by stage here: tile line 2 h 05 min, top flow 1 h 27 min
-  to the routed finish, top ECO 55 min with its whole reroute, sign-off of
-  the top about 50 min, so a run takes about 5 h 30 min; the target is
-  5 h. The top ECO's whole reroute is the largest single item; an
-  incremental route as in the tile's ECO stage is the planned cut.
+* Top setup at eight `st_data` outputs (-33.1 ps) and into one SRAM
+  write-data pin (-0.16 ps). The worst output path runs through a buffer
+  that the top's ECO stage put on the store read index's 82-load net; the
+  stage judged the path at +10.4 ps on an estimate of that buffer's wires,
+  then routed the whole top again, after which the path reads 43 ps worse.
+  The ECO stage does not yet judge its own routed result. A threshold-swap
+  round on that result needs no routing: in trial eco-swap-1 it took the
+  path from -34.4 to -8.1 ps with RVT to LVT swaps alone, and LVT to SLVT
+  swaps are still to be tried.
+* Top clock-pin slew, 241.8 ps at TT at one reset-tree register,
+  `u_reset.zone_tree[0].bottom_tile_reset`, which hangs on an inner net of
+  the tree behind a wire-length repair buffer instead of on a leaf.
+* Flat timing across the hierarchy, -11.19 ps of setup at SS from the
+  broadcast register `u_bcast_3.ins_w_en` into tile 0's `word_w_en`: the
+  top times this path at the tile's port through the tile's Liberty view,
+  where it passes, but flat it also counts the 14 hold buffers that the
+  tile put behind its `ins_w_en` input. Two more misses (-7.55 and
+  -4.30 ps) start at tile 7's lockup latches and carry data only in shift.
 * Router work in the tile: AO221x1 is 2% of the tile's cells and lies
   under 26% of the router's second-pass violations (runs/closure_1.rst).
+
+## Release notes
+
+Release 1.0 contains:
+
+* RTL of `pa_tile` and `murrelet_pa` (`rtl/`), frozen at the
+  specification's section 11.1 with the changes listed there.
+* The Python reference model, the generated test cases and their tests
+  (`model/`, `tests/`), and the self-checking bench (`tb/`).
+* Constraints of both levels in the `func` and `shift` modes
+  (`constraints/`).
+* The flow configuration and scripts of both levels: floorplan, pins, power
+  grid and bumps, scan insertion and stitching, clock tree, repair and ECO
+  stages (`flow/`).
+* The project's own checks and probes (`scripts/`), and the sign-off
+  configurations with the locked limits, the bump plan and the pending list
+  (`signoff/`).
+* Hand-off views built by `make views` (not committed): the tile's abstract
+  LEF, Liberty at SS and FF, GDS, netlist, SPEF and SDC of each mode; the
+  top's netlist, GDS with the tiles merged, LEF, SPEF and SDC of each mode;
+  with a manifest, of which runs/views_1.txt is the copy from release-4.
+* Documents (`doc/`): specification, interface and registers, the design
+  review record with the requirement trace (section 4), and the
+  integration notes for the chip team.
+* The record of release-4 (runs/release_1.rst), excerpts of both sign-off
+  reports and the layout pictures of both levels from it (`runs/`).
+
+Known limits of this release: the SRAM is timed on a typical-only model
+derated by 10%, so every figure of the top is an estimate until the chip
+times it with the SS and FF models of the SRAM that replaces it; the top
+GDS holds each SRAM as an empty cell; the open items above.
 
 ## Layout of the repository
 
@@ -137,9 +175,9 @@ top's exception at the tiles' `scan_in` pins (`make scan-in-loads`), scan
 shift simulation through every chain, the four-state simulation, flat
 timing across the hierarchy, routed tile utilization, channel width, SLVT
 share and clock reports. The tile's checks run while the top is built. The
-tile line runs on 12 threads and took 2 h 05 min on the frozen outline
-(tile-route-3); the top then runs on 14 threads, and its checks that read
-only the databases run beside its sign-off (runs/signoff_4.rst).
+tile line runs on 12 threads and took 1 h 43 min in release-4; the top then
+runs on 14 threads, and its checks that read only the databases run beside
+its sign-off (runs/release_1.rst gives the time of each stage).
 
 `make views` builds the hand-off views of both levels from the final
 databases into `build/views`, with a manifest, and reads them back in a
@@ -148,4 +186,7 @@ arcs against its flat timing). `make views-check-bad` shows that the
 read-back rejects a LEF without a pin and a SPEF without a net
 (runs/views_dev.rst).
 `scripts/probes/clock_pin_slew.tcl` measures clock-pin slew at TT on any
-stage's database; it is a measurement, not a check.
+stage's database, and `scripts/probes/port_margins.py` the worst slack of
+each group of ports on the netlist and parasitics that sign-off extracted;
+they are measurements, not checks. `scripts/runs/excerpt.py` writes the
+short excerpts of sign-off reports that runs/ holds.

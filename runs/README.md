@@ -46,10 +46,13 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | top-grt-8 | murrelet_pa | top-route-4's placement, buffer SRAMs 61 ps ahead of the band (4 threads), to global route | -4.6 | - | +2.8 | 0 | - | - | - | closure_1.rst |
 | top-cts-9 | murrelet_pa | top-route-4's placement, far leaf registers buffered (4 threads), tree stage | 0.0 | 0 | +4.8, 854 hold buffers | - | - | - | - | closure_1.rst |
 | tile-grt-4 | pa_tile | tile-route-3's tree, global-route step with slew repaired after its timing repair (8 threads) | - | - | - | 0 | - | - | - | closure_1.rst |
+| release-4 | both | make signoff from a clean clone of b1ca209 (release 1.0, release commit 9a58bfa): tile on 12 threads in 1 h 43 min, SIGNOFF PASS (28) after its stale pending row was removed; top on 14 threads, ECO stage with a whole reroute; whole sign-off run of the top; own checks | tile +15.0; top -33.1 at st_data, -0.16 at registers | - | tile +4.8 (shift +2.8); top +5.6, shift +3.6 | 0 | 0 | tile 3,660 (52.12%) | tile 26,421; top 17,639 | release_1.rst |
+| eco-swap-1 | murrelet_pa | release-4's final top (4 threads, trial): the tile's threshold-swap script on the top's own routed parasitics, 48 RVT cells to LVT, no routing | -8.1 at st_data (-34.4 before, same extraction) | - | - | - | - | - | - | release_1.rst |
 
-Pictures: `pa_tile_placed.png` (tile-route-3, cells coloured by unit),
-`murrelet_pa_placed.png` (top-place-2), `pa_tile_routed.png` (tile-route-3)
-and `murrelet_pa_routed.png` (top-route-4 after its ECO stage). The whole sign-off runs and the
-project's own checks on tile-eco-1 and top-route-1 are in signoff_1.rst,
-those of the clean-clone runs in signoff_2.rst and signoff_3.rst, and the
-top's third whole run in signoff_3.rst.
+Pictures: `pa_tile_placed.png` (release-4, cells coloured by unit),
+`pa_tile_routed.png` (release-4), `murrelet_pa_placed.png` (top-place-2)
+and `murrelet_pa_routed.png` (release-4 after its ECO stage). The whole
+sign-off runs and the project's own checks on tile-eco-1 and top-route-1
+are in signoff_1.rst, those of the clean-clone runs in signoff_2.rst,
+signoff_3.rst, signoff_4.rst and release_1.rst, whose sign-off excerpts
+are release_4_pa_tile.txt and release_4_murrelet_pa.txt.
