@@ -185,6 +185,14 @@ within the 5 h goal. The tile line took 1 h 43 min, the top's flow to its
 routed finish 1 h 24 min, the top's ECO stage with its report and GDS
 49 min, and the top's sign-off and the checks after it 52 min.
 
+The top's record was then written again from release-4's build with
+``signoff run signoff/murrelet_pa.toml --only size,placement,exceptions,slack
+--record`` in the clone, which renewed ten figures of ``runs/signoff.csv``
+(die, core and cell area, synthesized cells, exceptions and their
+endpoints, both slacks, period and the bound of the max delays); the
+other recorded figures (power, wire length, timed endpoints, cycles) lay
+within 2% of release-4's.
+
 4 Trial eco-swap-1
 ==================
 
