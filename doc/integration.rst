@@ -439,15 +439,19 @@ they have over 4 ns of margin. Flat hold passes in both modes (+4.77 ps in
 
 The tile's Liberty views serve the top's sign-off, but two of their limits
 hide hold and setup at the tile's ports, so the links are judged by flat
-timing only. The read-back of run views-dev measured both on release-3:
+timing only. The read-back of ``make views`` measured both on release-4's
+views (runs/views_1.txt). Without derates, the views' setup, hold and
+latest clock-to-output arcs agree with the tile timed flat on its netlist
+and SPEF within the check's tolerance at every port (at most 1.22 ps
+apart, against tolerances of 2.85 to 5.80 ps). Beyond that:
 
 * The views give only the latest clock-to-output delay. The earliest
-  arrival at ``sh_east_out`` is 77.4 ps (SS) and 40.4 ps (FF) sooner, so
+  arrival at ``sh_east_out`` is 77.1 ps (SS) and 39.4 ps (FF) sooner, so
   hold at the neighbouring tile's ``sh_west_in`` timed by the view is
   optimistic by that much.
 * The top derates the views' delay arcs but not their setup and hold
   values, so input checks of a tile timed by the view are optimistic by up
-  to 36.9 ps (setup) and 33.4 ps (hold) at SS, and 21.4 ps and 17.6 ps at
+  to 37.4 ps (setup) and 33.4 ps (hold) at SS, and 22.5 ps and 17.8 ps at
   FF.
 
 A chip that times the block by the views alone must add these figures as

@@ -193,6 +193,11 @@ endpoints, both slacks, period and the bound of the max delays); the
 other recorded figures (power, wire length, timed endpoints, cycles) lay
 within 2% of release-4's.
 
+With the rows and the record renewed (commit f008e03), ``signoff run
+signoff/murrelet_pa.toml --only slack,clocks,record`` on the same build
+gave ``OPEN`` for slack and clocks, each miss under its row, and ``PASS``
+for the record.
+
 4 Trial eco-swap-1
 ==================
 
@@ -205,3 +210,17 @@ the worst output path. ``scripts/probes/port_margins.py`` on the same
 extraction read ``st_data`` at -34.4 ps before and -8.1 ps after; the
 flow's own estimate went from -40.0 to -13.7 ps. The rest needs LVT to
 SLVT swaps or sizing, which the script does not make.
+
+5 Views
+=======
+
+``make views`` ran in the same clone after ``make signoff``, from 17:06 to
+17:10 on 3 threads, and built the 16 views from the final databases of
+both levels. ``runs/views_1.txt`` holds its manifest (file, size, sha256,
+commit and source) and the read-back's lines. The read-back passed: no
+missing cell, pin or net, the tile's GDS equal in all eight placements of
+the top's GDS, and the tile's Liberty arcs without derates within 1.22 ps
+of the tile timed flat at both corners, against tolerances of 2.85 to
+5.80 ps. The differences that the views cannot carry (earliest
+clock-to-output, derates of setup and hold values) are given in the
+integration notes, section 6.3.
