@@ -224,3 +224,10 @@ of the tile timed flat at both corners, against tolerances of 2.85 to
 5.80 ps. The differences that the views cannot carry (earliest
 clock-to-output, derates of setup and hold values) are given in the
 integration notes, section 6.3.
+
+``make views-check-bad`` then ran the read-back on a LEF with one pin
+removed and on a SPEF without one net, made from these views; it rejected
+both, each for its fault::
+
+    lef   pa_tile.lef          exit 1, fault named: yes  rejected as expected: PASS
+    spef  murrelet_pa_SS.spef  exit 1, fault named: yes  rejected as expected: PASS
