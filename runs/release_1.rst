@@ -198,8 +198,8 @@ signoff/murrelet_pa.toml --only slack,clocks,record`` on the same build
 gave ``OPEN`` for slack and clocks, each miss under its row, and ``PASS``
 for the record.
 
-4 Trial eco-swap-1
-==================
+4 Trials eco-swap-1 and eco-swap-2, and the swap step in the flow
+=================================================================
 
 The tile's ECO script (threshold swap of RVT cells on paths within 5 ps
 of failing, no routing) was run on release-4's final top and its own
@@ -210,6 +210,30 @@ the worst output path. ``scripts/probes/port_margins.py`` on the same
 extraction read ``st_data`` at -34.4 ps before and -8.1 ps after; the
 flow's own estimate went from -40.0 to -13.7 ps. The rest needs LVT to
 SLVT swaps or sizing, which the script does not make.
+
+Trial eco-swap-2 ran the same script, changed to step LVT cells to SLVT,
+on eco-swap-1's result and its own extraction: 13 cells in one round
+(among them ``read_copy[10]``, ``load_slew7161`` and the gates of the
+worst output path). The probe then read ``st_data`` at +10.6 ps, and the
+flow's estimate read +5.0 ps of setup and +6.1 ps of hold.
+
+After the release, this round was made a step of the top's ECO stage
+(``flow/murrelet_pa/vt_swap.tcl``, run by ``murrelet_pa-eco`` after the
+rerouted top is extracted: RVT to LVT in up to four rounds, then LVT to
+SLVT, within 5 ps of setup). Run as the Makefile runs it on a copy of
+release-4's ECO result (4 threads), it swapped 60 cells (48 to LVT, 13 to
+SLVT, one cell both) and went from -40.0 to +5.0 ps on its estimate, and
+``signoff run --only slack,clocks,electrical`` on that result, with
+release-4's tile, read::
+
+    setup/func/SS          +9.349 ps   u_tile_7/scan_out[1] to u_final_add.final_sum[11]/SI
+    output_setup/func/SS  +11.932 ps   u_st_stream.read_copy[1] to st_data[18]
+    hold/func/FF           +5.644 ps   u_seq.ir_fifo_index[0] to u_st_stream.row_index[2]
+    hold/shift/FF          +3.644 ps   the same path
+
+with electrical passing and only the one clock pin's slew open. No whole
+``make signoff`` has run with this step yet; it adds one extraction and
+one swap session, about 6 minutes, to the top's ECO stage.
 
 5 Views
 =======

@@ -78,8 +78,11 @@ murrelet_pa-final: murrelet_pa-plan
 	$(call top_orfs,finish)
 
 # Slew, setup and hold repair on the routed top, in the variant eco: Vt
-# swaps, a few buffers and incremental routing of the nets that changed. The
-# final report and GDS are then made again in that variant.
+# swaps, a few buffers and hold buffers, then the whole top routed again from
+# its guides. The final report extracts the rerouted top, and a threshold
+# swap judged on that extraction (vt_swap.tcl) finishes setup without
+# touching a wire. The final report and GDS are then made again in that
+# variant.
 TOP_ECO_RESULTS = $(BUILD_ROOT)/murrelet_pa/results/asap7/murrelet_pa/eco
 
 top_eco = $(MAKE) --no-print-directory -C $(TOP_BUILD) -f $(FLOW_HOME)/Makefile \
@@ -91,6 +94,11 @@ murrelet_pa-eco:
 	rm -rf $(TOP_ECO_RESULTS)
 	$(call top_eco,ECO_DATABASE=$(TOP_RESULTS)/6_final.odb ECO_PARASITICS=$(TOP_RESULTS)/6_final.spef \
 	  ECO_SDC=$(TOP_RESULTS)/6_final.sdc run RUN_SCRIPT=$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco)
+	$(call top_eco,do-6_report)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_rerouted.odb
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_0_rerouted.spef
+	$(call top_eco,ECO_DATABASE=$(TOP_ECO_RESULTS)/6_0_rerouted.odb ECO_PARASITICS=$(TOP_ECO_RESULTS)/6_0_rerouted.spef \
+	  run RUN_SCRIPT=$(TOP_DIR)/vt_swap.tcl RUN_LOG_NAME_STEM=6_2_vt_swap)
 	$(call top_eco,do-6_report do-gds)
 
 # ----------------------------------------------------------------------------

@@ -81,14 +81,12 @@ Every failing item stands in `signoff/pending` with its figure, cause and
 the attempts made.
 
 * Top setup at eight `st_data` outputs (-33.1 ps) and into one SRAM
-  write-data pin (-0.16 ps). The worst output path runs through a buffer
+  write-data pin (-0.16 ps); closed after the release by the ECO stage's
+  swap step (see Since release 1.0), not yet in a whole run. The worst output path runs through a buffer
   that the top's ECO stage put on the store read index's 82-load net; the
   stage judged the path at +10.4 ps on an estimate of that buffer's wires,
   then routed the whole top again, after which the path reads 43 ps worse.
-  The ECO stage does not yet judge its own routed result. A threshold-swap
-  round on that result needs no routing: in trial eco-swap-1 it took the
-  path from -34.4 to -8.1 ps with RVT to LVT swaps alone, and LVT to SLVT
-  swaps are still to be tried.
+  In release 1.0 the ECO stage does not judge its own routed result.
 * Top clock-pin slew, 241.8 ps at TT at one reset-tree register,
   `u_reset.zone_tree[0].bottom_tile_reset`, which hangs on an inner net of
   the tree behind a wire-length repair buffer instead of on a leaf.
@@ -100,6 +98,20 @@ the attempts made.
   -4.30 ps) start at tile 7's lockup latches and carry data only in shift.
 * Router work in the tile: AO221x1 is 2% of the tile's cells and lies
   under 26% of the router's second-pass violations (runs/closure_1.rst).
+
+## Since release 1.0
+
+* The top's ECO stage judges its own routed result: after the whole top is
+  routed again and extracted, `flow/murrelet_pa/vt_swap.tcl` moves the
+  cells of paths within 5 ps of setup from RVT to LVT, then from LVT to
+  SLVT, with no change to any wire, and the report and GDS are made again.
+  Run as the Makefile runs it on a copy of release-4's ECO result (run
+  vt-swap-1), it swapped 60 cells, and sign-off's slack check then read
+  setup +9.3 ps, output setup +11.9 ps (`st_data`) and hold +5.6 ps (func
+  FF) and +3.6 ps (shift FF), with electrical passing. No whole
+  `make signoff` has run with it yet. The two setup rows are taken out of
+  `signoff/pending`, and a row holds the top's recorded setup slack open
+  until the next whole run records it again.
 
 ## Release notes
 
@@ -173,7 +185,8 @@ copy, beside other runs.
 
 `make signoff` cleans the build, takes both levels to GDS (the tile with
 its ECO stage and its views, then the top on them with its own ECO stage,
-which routes the whole top again from its guides), and runs `signoff` on
+which routes the whole top again from its guides and then swaps threshold
+voltages on its own extraction), and runs `signoff` on
 both levels and the project's own checks: the netlist proof behind the
 top's exception at the tiles' `scan_in` pins (`make scan-in-loads`), scan
 shift simulation through every chain, the four-state simulation, flat

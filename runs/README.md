@@ -48,6 +48,8 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | tile-grt-4 | pa_tile | tile-route-3's tree, global-route step with slew repaired after its timing repair (8 threads) | - | - | - | 0 | - | - | - | closure_1.rst |
 | release-4 | both | make signoff from a clean clone of b1ca209 (release 1.0, release commit 9a58bfa): tile on 12 threads in 1 h 43 min, SIGNOFF PASS (28) after its stale pending row was removed; top on 14 threads, ECO stage with a whole reroute; whole sign-off run of the top; own checks | tile +15.0; top -33.1 at st_data, -0.16 at registers | - | tile +4.8 (shift +2.8); top +5.6, shift +3.6 | 0 | 0 | tile 3,660 (52.12%) | tile 26,421; top 17,639 | release_1.rst |
 | eco-swap-1 | murrelet_pa | release-4's final top (4 threads, trial): the tile's threshold-swap script on the top's own routed parasitics, 48 RVT cells to LVT, no routing | -8.1 at st_data (-34.4 before, same extraction) | - | - | - | - | - | - | release_1.rst |
+| eco-swap-2 | murrelet_pa | eco-swap-1's result (4 threads, trial): 13 LVT cells to SLVT on its own extraction, no routing | +10.6 at st_data (probe); +5.0 estimate | - | +6.1 estimate | - | - | - | - | release_1.rst |
+| vt-swap-1 | murrelet_pa | after release 1.0: the ECO stage's new swap step (vt_swap.tcl) run as the Makefile runs it on a copy of release-4's ECO result (4 threads), 60 cells swapped; slack, clocks and electrical of sign-off | +9.3 (sign-off; st_data +11.9) | - | +5.6, shift +3.6 | - | - | - | - | release_1.rst |
 
 Pictures: `pa_tile_placed.png` (release-4, cells coloured by unit),
 `pa_tile_routed.png` (release-4), `murrelet_pa_placed.png` (top-place-2)
