@@ -20,9 +20,10 @@ die 386.952 x 257.968 um), followed by `make views` (runs/release_1.rst).
 The design, constraints and flow are those of commit b1ca209; the release
 commit 9a58bfa differs from it only in `signoff/pending` and a script that
 writes run excerpts, and the top's sign-off and every later check of the
-run ran at 9a58bfa. Later commits add the run's records and documents,
-renew the pending rows and the top's record of figures from the run's
-build, and change no design, constraint or flow file.
+run ran at 9a58bfa. The commits up to the tag `release-1.0` add the
+run's records and documents and renew the pending rows and the top's
+record of figures from the run's build; they change no design, constraint
+or flow file. Changes after the tag are listed under Since release 1.0.
 
 * **pa_tile is signed off**: `SIGNOFF PASS` with 28 checks passed, and
   every own check of the tile passed (routed utilization 52.12%, scan shift
@@ -35,8 +36,8 @@ build, and change no design, constraint or flow file.
   figures was still the first outline's. Three pending rows (hold in both
   modes, port skew) had nothing left under them and failed as stale; they
   are removed, the record is written again from this run, and each miss
-  stands in `signoff/pending` (Open items below); on the same build,
-  slack and clocks then read OPEN and the record PASS. The project's own
+  stood in `signoff/pending` at the tag (Open items below); on the same
+  build, slack and clocks then read OPEN and the record PASS. The project's own
   checks of the top passed except flat timing. The top's figures rest on
   the typical-only SRAM model, so they are estimates.
 * `make signoff` took 4 h 47 min from the clean clone to its last check,
