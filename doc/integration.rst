@@ -141,9 +141,11 @@ release-4 found no net above M6 in the tile and none above M7 at the top.
 The chip's process and temperature monitor sits in a 25 x 25 um keep-out
 in the band, east of centre, on the line of the channel between tiles 2
 and 3. The block places no cell there and has a routing blockage over it
-on every routing layer. The power grid is cut around it as well, so that
-in release-4 the M9 straps stop 1 um short of its edges and no wire of the
-block, signal or supply, overlaps it. Only the monitor and its own
+on every routing layer. The power grid is cut around it as well. In
+release-4's routed top no instance, signal wire or supply wire overlaps it:
+0 of 86,884 instances in the database, and 0 of 419,543 signal and 0 of
+63,809 supply wire segments in the routed DEF, read by a script that is
+not part of the repository. Only the monitor and its own
 connections, which the chip provides, may enter it. The block has no pin
 for the monitor.
 
