@@ -12,9 +12,11 @@ Run record: release-4, release 1.0
 ``make signoff`` was started as one command at 12:17 in a fresh clone of
 commit b1ca209, in a shell started with ``env -i`` that held only
 ``PATH``, ``LANG`` and an empty ``HOME``. It is the first clean-clone run
-on the outline frozen in the specification, section 11.1. No other flow
-run shared the machine; only the pictures and the reading of reports ran
-beside it, at low priority.
+on the outline frozen in the specification, section 11.1. Beside it ran
+the tile's second sign-off run (below, beside the top's flow), the layout
+pictures and the port-margin probe, and from 16:30 the trial eco-swap-1
+on 4 threads (section 4), beside the top's sign-off, all at lower
+priority except the tile's sign-off.
 
 The tile's sign-off run inside ``make signoff`` gave::
 
