@@ -357,11 +357,16 @@ utl::info FLW 983 "cts_after: $leaves_moved leaf buffers moved to their register
 # 30 um from its moved driver gets a buffer too, fed like the leaf's own:
 # in run top-route-4 two load skid registers sat 90 um from the other five
 # of their leaf and reached 79 ps of clock-pin slew at TT, against 60.
+# The nets looked at are those of the tree builder's buffers and of every
+# other buffer, such as the wire-length buffers that its net repair adds
+# (wire*, max_length*), and only register clock pins count as loads: in
+# release-4 a reset register hung 129 um from such a buffer and reached
+# 241.8 ps at TT, since this step then saw only clkbuf_* nets.
 set far_reach      [expr {round(20.0 * $micron)}]
 set leaf_far_reach [expr {round(30.0 * $micron)}]
 set far_buffers 0
 foreach inst [$block getInsts] {
-  if {![string match {clkbuf_*} [$inst getName]]} {
+  if {![string match {clkbuf_*} [$inst getName]] && ![string match {BUF*} [[$inst getMaster] getName]]} {
     continue
   }
   set output [$inst findITerm Y]
@@ -377,7 +382,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set load [$term getInst]
-    if {[[$load getMaster] isSequential]} {
+    if {[[$load getMaster] isSequential] && [[$term getMTerm] getName] eq "CLK"} {
       lappend registers [list $term {*}[cts_centre $term]]
     } elseif {![string match {clkload*} [$load getName]]} {
       set leaf 0
