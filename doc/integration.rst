@@ -51,6 +51,32 @@ murrelet_pa    SPEF, SS and FF              parasitics of the top's own nets
 murrelet_pa    SDC, func and shift          the top's constraints in each mode
 =============  ===========================  =================================================
 
+The tile's Liberty views come from the timing model writer, one corner a
+session, on the routed tile under an SDC without its driving cell. The
+writer keeps one scalar setup and one scalar hold value an input, taken at
+the input transition that the SDC gives, and sets the SDC's derates aside.
+The flow therefore:
+
+* writes the SS view with every data input at 50 ps of transition, and
+  the FF and TT views at an ideal edge, so that the SS view is not
+  optimistic for setup through a slower edge, nor the FF view for hold
+  through a sharper one;
+* gives every data input of each view a ``max_transition`` of 50 ps,
+  which the top's repair and sign-off hold it to;
+* adds to each input's setup and hold values the difference that the
+  tile's own derate makes to the worst slack at that input, timed flat on
+  the tile's netlist and SPEF under the SDC that the view was written
+  from (``scripts/views/derate_checks.py``). The top derates the views'
+  delay arcs itself.
+
+On release-4's routed tile (trial views-50-1), the 50 ps raised every SS
+setup value by 17.1 ps. The derates raised the SS setup values by 20.3 to
+38.2 ps and the FF hold values by 10.3 to 17.8 ps. Release-4's views had
+neither, and its top timed the path from ``u_bcast_3.ins_w_en`` into tile
+0 at +43.7 ps, where flat timing read -11.19 ps. On release-4's routed top,
+the trial's SS view reads that input at -4.2 ps. The rest of the gap is
+the pin's own transition, about 180 ps there, which the new limit bars.
+
 The kit gives no layout for ``fakeram_256x64``, so the top GDS holds each
 SRAM as an empty cell. The chip merges the layout of the SRAM that replaces
 it and runs DRC and LVS again over it. Sign-off of release-4 traced the top
@@ -439,25 +465,29 @@ start at tile 7's lockup latches and carry data only in ``shift``, where
 they have over 4 ns of margin. Flat hold passes in both modes (+4.77 ps in
 ``func`` and +2.77 ps in ``shift``, at FF).
 
-The tile's Liberty views serve the top's sign-off, but two of their limits
-hide hold and setup at the tile's ports, so the links are judged by flat
-timing only. The read-back of ``make views`` measured both on release-4's
-views (runs/views_1.txt). Without derates, the views' setup, hold and
-latest clock-to-output arcs agree with the tile timed flat on its netlist
-and SPEF within the check's tolerance at every port (at most 1.22 ps
-apart, against tolerances of 2.85 to 5.80 ps). Beyond that:
+The tile's Liberty views serve the top's sign-off. Release-4's views had
+two limits that hid hold and setup at the tile's ports, so the links are
+judged by flat timing only. The read-back of ``make views`` measured both
+on release-4's views (runs/views_1.txt). Without derates, the views' setup,
+hold and latest clock-to-output arcs agreed with the tile timed flat on its
+netlist and SPEF within the check's tolerance at every port (at most 1.22
+ps apart, against tolerances of 2.85 to 5.80 ps). Beyond that:
 
 * The views give only the latest clock-to-output delay. The earliest
   arrival at ``sh_east_out`` is 77.1 ps (SS) and 39.4 ps (FF) sooner, so
   hold at the neighbouring tile's ``sh_west_in`` timed by the view is
-  optimistic by that much.
+  optimistic by that much. This limit stands.
 * The top derates the views' delay arcs but not their setup and hold
-  values, so input checks of a tile timed by the view are optimistic by up
-  to 37.4 ps (setup) and 33.4 ps (hold) at SS, and 22.5 ps and 17.8 ps at
-  FF.
+  values, so in release-4 input checks of a tile timed by the view were
+  optimistic by up to 37.4 ps (setup) and 33.4 ps (hold) at SS, and 22.5
+  ps and 17.8 ps at FF. The views now carry the tile's derate in those
+  values (section 2). On release-4's tile (trial views-50-1) the read-back
+  then judges the derated pass: the input checks agree with the derated
+  flat timing to 0.00 ps, and the latest clock-to-output arcs to 1.28 ps.
 
-A chip that times the block by the views alone must add these figures as
-margin at the tile ports, or time the block flat.
+A chip that times the block by the views alone must add the earliest
+clock-to-output figures as hold margin at the tile ports, or time the
+block flat.
 
 7 Open items and sign-off
 =========================

@@ -128,11 +128,20 @@ pa_tile-clean:
 # of its own, since with several loaded the fast view takes the slow
 # clock-to-output. The model writer reads the stage's written SDC, so the
 # views get a copy without set_driving_cell, which it would otherwise count
-# into every arc. Each set goes to a variant of its own: views from
-# placement serve the top's synthesis and early checks, views from the tree
-# the top's placement, and views from the routed tile its sign-off. A placed
-# view has no tree (about 2 ns of unbuffered clock net at SS), so its delays
-# are no guide.
+# into every arc. Its setup and hold values are scalars, taken at the input
+# transition that the SDC gives: the slow view is written with every data
+# input at TILE_INPUT_TRANSITION (ps), the fast and typical views at an
+# ideal edge, and every view then limits its data inputs to that transition,
+# which the top's repair and sign-off hold them to. The slow view is so
+# never optimistic for setup through a slow edge, nor the fast one for hold
+# through a sharp one. The SDC of the slow
+# view stays beside the plain one for the views' read-back. Each set goes to
+# a variant of its own: views from placement serve the top's synthesis and
+# early checks, views from the tree the top's placement, and views from the
+# routed tile its sign-off. A placed view has no tree (about 2 ns of
+# unbuffered clock net at SS), so its delays are no guide.
+TILE_INPUT_TRANSITION := 50
+
 view_corner = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pa_tile/config.mk \
   WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=$(1) NUM_CORES=$(pa_tile_CORES) \
@@ -140,16 +149,35 @@ view_corner = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HO
 
 # $(call tile_views,VARIANT,STAGE[,SOURCE VARIANT])
 tile_source = $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(or $(1),base)
-tile_views = rm -rf $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1) && \
-  mkdir -p $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1) && \
-  cp $(call tile_source,$(3))/$(2).odb $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/ && \
-  grep -v '^set_driving_cell' $(call tile_source,$(3))/$(2).sdc > $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/$(2).sdc && \
+tile_variant = $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)
+tile_views = rm -rf $(call tile_variant,$(1)) && \
+  mkdir -p $(call tile_variant,$(1)) && \
+  cp $(call tile_source,$(3))/$(2).odb $(call tile_variant,$(1))/ && \
+  grep -v '^set_driving_cell' $(call tile_source,$(3))/$(2).sdc > $(call tile_variant,$(1))/$(2).plain.sdc && \
+  { cat $(call tile_variant,$(1))/$(2).plain.sdc; \
+    echo 'set_input_transition $(TILE_INPUT_TRANSITION) [all_inputs -no_clocks]'; } \
+    > $(call tile_variant,$(1))/$(2).slow.sdc && \
   for extra in spef gds; do \
-    if [ -f $(call tile_source,$(3))/$(2).$$extra ]; then cp $(call tile_source,$(3))/$(2).$$extra $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(1)/; fi; \
+    if [ -f $(call tile_source,$(3))/$(2).$$extra ]; then cp $(call tile_source,$(3))/$(2).$$extra $(call tile_variant,$(1))/; fi; \
   done && \
+  cp $(call tile_variant,$(1))/$(2).slow.sdc $(call tile_variant,$(1))/$(2).sdc && \
   $(call view_corner,$(1),$(2),slow) && \
+  cp $(call tile_variant,$(1))/$(2).plain.sdc $(call tile_variant,$(1))/$(2).sdc && \
   $(call view_corner,$(1),$(2),fast) && \
-  $(call view_corner,$(1),$(2),typical)
+  $(call view_corner,$(1),$(2),typical) && \
+  python3 $(PROJECT_ROOT)/scripts/views/input_limit.py --limit $(TILE_INPUT_TRANSITION) \
+    $(foreach corner,slow fast typical,$(call tile_variant,$(1))/pa_tile_$(corner).lib) && \
+  $(if $(filter 6_final,$(2)),$(call tile_derates,$(1),$(3)),true)
+
+# The routed tile's views take the tile's own derate into their setup and
+# hold values, from the tile timed flat on its netlist and SPEF under the
+# SDC that each view was written from. Views from placement and the tree
+# have no netlist or SPEF of their own and keep the writer's values.
+tile_derates = $(foreach corner,slow fast typical,python3 $(PROJECT_ROOT)/scripts/views/derate_checks.py \
+    --liberty $(call tile_variant,$(1))/pa_tile_$(corner).lib --corner $(corner) \
+    --netlist $(call tile_source,$(2))/6_final.v --spef $(call tile_source,$(2))/6_final.spef \
+    --sdc $(call tile_variant,$(1))/6_final.$(if $(filter slow,$(corner)),slow,plain).sdc \
+    --log $(call tile_variant,$(1))/derate_checks_$(corner).log &&) true
 
 .PHONY: pa_tile-views-placed pa_tile-views-cts pa_tile-views
 pa_tile-views-placed:

@@ -38,9 +38,11 @@ views_sdc = VIEWS_DATABASE=$(2) VIEWS_MODE=$(3) VIEWS_SDC=$(CURDIR)/constraints/
   > $(VIEWS_FILES).logs/sdc_$(1)_$(3).log
 
 # The tile's Liberty views are compared with its flat timing under the SDC
-# that the flow wrote them from.
+# that the flow wrote each from: the slow view's gives every data input the
+# transition that the view was written at.
 views_check = $(PYTHON) scripts/views/check.py --views $(VIEWS_FILES) \
-  --model-sdc $(VIEWS_TILE)/views/6_final.sdc --out $(VIEWS_FILES).check --jobs $(VIEWS_THREADS)
+  --model-sdc $(VIEWS_TILE)/views/6_final.plain.sdc --model-sdc-ss $(VIEWS_TILE)/views/6_final.slow.sdc \
+  --out $(VIEWS_FILES).check --jobs $(VIEWS_THREADS)
 
 .PHONY: views views-check views-check-bad
 
@@ -50,8 +52,10 @@ views_check = $(PYTHON) scripts/views/check.py --views $(VIEWS_FILES) \
 
 # The flow's views variant already writes the tile's abstract and each
 # corner's Liberty in a session of that corner alone, from the ECO
-# database and an SDC without set_driving_cell, so those files are taken as
-# they are once cmp shows that the variant holds the ECO database.
+# database and an SDC without set_driving_cell, and gives the Liberty views
+# their input limits and derated setup and hold values (flow/Makefile), so
+# those files are taken as they are once cmp shows that the variant holds
+# the ECO database.
 #
 # The ASAP7 platform has one set of extraction rules, which the flow's
 # final report applies to each level and sign-off applies at every corner,
@@ -88,8 +92,8 @@ views:
 	# manifest
 	$(PYTHON) scripts/views/manifest.py --views $(VIEWS_FILES) --build $(VIEWS_BUILD) \
 	  --entry pa_tile.lef           "$(VIEWS_TILE_RESULTS)/views/pa_tile.lef, abstract of eco/6_final.odb" \
-	  --entry pa_tile_SS.lib        "$(VIEWS_TILE_RESULTS)/views/pa_tile_slow.lib, timing model of eco/6_final.odb" \
-	  --entry pa_tile_FF.lib        "$(VIEWS_TILE_RESULTS)/views/pa_tile_fast.lib, timing model of eco/6_final.odb" \
+	  --entry pa_tile_SS.lib        "$(VIEWS_TILE_RESULTS)/views/pa_tile_slow.lib, timing model of eco/6_final.odb at 50 ps input transition, with input limits and derated setup and hold" \
+	  --entry pa_tile_FF.lib        "$(VIEWS_TILE_RESULTS)/views/pa_tile_fast.lib, timing model of eco/6_final.odb, with input limits and derated setup and hold" \
 	  --entry pa_tile.gds           "$(VIEWS_TILE_RESULTS)/eco/6_final.gds" \
 	  --entry pa_tile.v             "$(VIEWS_TILE_RESULTS)/eco/6_final.v" \
 	  --entry pa_tile_SS.spef       "$(VIEWS_TILE_RESULTS)/eco/6_final.spef, extraction of eco/6_final.odb" \

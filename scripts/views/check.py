@@ -52,7 +52,10 @@ def arguments():
     parser = argparse.ArgumentParser(description="Read the hand-off views back and compare the tile's "
                                                  "Liberty views with its flat timing.")
     parser.add_argument("--views", required=True, help="folder that make views wrote")
-    parser.add_argument("--model-sdc", required=True, help="SDC from which the tile's Liberty views were written")
+    parser.add_argument("--model-sdc", required=True,
+                        help="SDC from which the tile's fast Liberty view was written (inputs at an ideal edge)")
+    parser.add_argument("--model-sdc-ss", required=True,
+                        help="SDC from which the tile's slow Liberty view was written (with its input transition)")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=PATH",
                         help="read PATH in place of the views' FILE")
     parser.add_argument("--out", required=True)
@@ -345,17 +348,19 @@ def arcs_jobs(files, settings, options, out):
     script = Path(__file__).resolve().with_name("arcs.tcl")
     wrapper = out / "pa_tile_model.v"
     write_wrapper(files["pa_tile.v"], wrapper)
-    sdc = out / "pa_tile_model.sdc"
-    model_sdc(options.model_sdc, sdc)
+    # Each corner is compared under the SDC that its view was written from.
+    written_from = {"SS": options.model_sdc_ss, "FF": options.model_sdc}
 
     jobs = {}
     for corner, variable in CORNERS.items():
+        sdc = out / f"pa_tile_model_{corner}.sdc"
+        model_sdc(written_from[corner], sdc)
         jobs[("flat", corner)] = (sta(script), {
             "ARCS_LIBERTY": " ".join(settings[variable]),
             "ARCS_NETLIST": str(files["pa_tile.v"]),
             "ARCS_TOP": "pa_tile",
             "ARCS_SPEF": str(files[f"pa_tile_{corner}.spef"]),
-            "ARCS_SDC": str(require_file(options.model_sdc, "model SDC")),
+            "ARCS_SDC": str(require_file(written_from[corner], "model SDC")),
             "ARCS_HANDOFF_SDC": " ".join(str(files[f"pa_tile_{mode}.sdc"]) for mode in MODES),
         }, out / f"flat_{corner}.log", options.timeout)
         jobs[("model", corner)] = (sta(script), {
@@ -429,9 +434,12 @@ def port_figures(results):
 # Each family: (direction, side, judged, label). A difference is the
 # model's slack less the flat slack, so a positive figure is the model's
 # optimism. The model writer keeps one delay for each clock-to-output arc,
-# the latest, and sets the SDC's derates aside, so the earliest arrivals and
-# the derated pass are reported but not judged. Flat timing of the top
-# covers both.
+# the latest, so the earliest arrivals are reported but not judged; flat
+# timing of the top covers them. It also sets the SDC's derates aside, and
+# the flow then adds the tile's own derate to each input's setup and hold
+# values, while a top derates the delay arcs itself. The views are
+# therefore judged in the derated pass, as a top reads them, and the
+# nominal pass is reported.
 FAMILIES = (
     ("input", "setup", True, "input setup against core_clk"),
     ("input", "hold", True, "input hold against core_clk"),
@@ -496,7 +504,7 @@ def judge_arcs(corner, flat, model, wires):
             line = f"{count:3} ports"
             if worst is not None:
                 line += f", worst {worst[0]:+7.2f} ps at {worst[2]}"
-            gated = judged and run == "nominal"
+            gated = judged and run == "derated"
             if gated:
                 if worst is not None:
                     line += f" (tolerance {worst[1]:.2f} ps), {len(over)} over"

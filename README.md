@@ -200,7 +200,9 @@ its sign-off (runs/release_1.rst gives the time of each stage).
 `make views` builds the hand-off views of both levels from the final
 databases into `build/views`, with a manifest, and reads them back in a
 fresh OpenROAD session (no missing cell, pin or net; the tile's Liberty
-arcs against its flat timing). `make views-check-bad` shows that the
+arcs against its flat timing with derates). The tile's Liberty views are
+written with a 50 ps limit at each data input and with the tile's own
+derate in their setup and hold values (doc/integration.rst, section 2). `make views-check-bad` shows that the
 read-back rejects a LEF without a pin and a SPEF without a net
 (runs/views_dev.rst).
 `scripts/probes/clock_pin_slew.tcl` measures clock-pin slew at TT on any
