@@ -63,6 +63,14 @@ The flow therefore:
   through a sharper one;
 * gives every data input of each view a ``max_transition`` of 50 ps,
   which the top's repair and sign-off hold it to;
+* writes each view with the clock pin at the mean transition that the
+  tiles' clock pins had on release-4's routed top at that corner: 47 ps
+  at SS, 39 ps at TT and 37 ps at FF (``scripts/probes/tile_pin_slew.tcl``;
+  the eight pins ranged over 38 to 56, 33 to 46 and 32 to 42 ps). At an
+  ideal clock edge the SS view read 11.5 ps less clock-to-output at tile
+  7's ``scan_out[6]`` than the tile timed with 47 ps at its clock pin, and
+  a path from there into the band passed at the top by +4.1 ps while flat
+  timing read -7.55 ps;
 * adds to each input's setup and hold values the difference that the
   tile's own derate makes to the worst slack at that input, timed flat on
   the tile's netlist and SPEF under the SDC that the view was written

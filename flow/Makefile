@@ -128,24 +128,41 @@ pa_tile-clean:
 # of its own, since with several loaded the fast view takes the slow
 # clock-to-output. The model writer reads the stage's written SDC, so the
 # views get a copy without set_driving_cell, which it would otherwise count
-# into every arc. Its setup and hold values are scalars, taken at the input
-# transition that the SDC gives: the slow view is written with every data
-# input at TILE_INPUT_TRANSITION (ps), the fast and typical views at an
-# ideal edge, and every view then limits its data inputs to that transition,
-# which the top's repair and sign-off hold them to. The slow view is so
-# never optimistic for setup through a slow edge, nor the fast one for hold
-# through a sharp one. The SDC of the slow
-# view stays beside the plain one for the views' read-back. Each set goes to
-# a variant of its own: views from placement serve the top's synthesis and
-# early checks, views from the tree the top's placement, and views from the
-# routed tile its sign-off. A placed view has no tree (about 2 ns of
-# unbuffered clock net at SS), so its delays are no guide.
-TILE_INPUT_TRANSITION := 50
+# into every arc, and with the transitions below instead. Its setup and
+# hold values are scalars, taken at the input transition that the SDC
+# gives: the slow view is written with every data input at
+# TILE_INPUT_TRANSITION (ps), the fast and typical views at an ideal edge,
+# and every view then limits its data inputs to that transition, which the
+# top's repair and sign-off hold them to. The slow view is so never
+# optimistic for setup through a slower edge, nor the fast one for hold
+# through a sharper one. The clock pin gets, at each corner, the mean
+# transition that the tiles' clock pins had on release-4's routed top
+# (scripts/probes/tile_pin_slew.tcl: 38 to 56 ps at SS, 33 to 46 at TT, 32
+# to 42 at FF), since the tile's insertion and clock-to-output grow with
+# it: at an ideal edge the slow view read 11.5 ps less clock-to-output than
+# flat timing at one scan output. Each corner's SDC stays beside the view
+# for the read-back. Each set goes to a variant of its own: views from
+# placement serve the top's synthesis and early checks, views from the tree
+# the top's placement, and views from the routed tile its sign-off. A
+# placed view has no tree (about 2 ns of unbuffered clock net at SS), so
+# its delays are no guide.
+TILE_INPUT_TRANSITION         := 50
+TILE_CLOCK_TRANSITION_slow    := 47
+TILE_CLOCK_TRANSITION_typical := 39
+TILE_CLOCK_TRANSITION_fast    := 37
+TILE_VIEW_CORNERS             := slow fast typical
 
 view_corner = $(MAKE) --no-print-directory -C $(BUILD_ROOT)/pa_tile -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pa_tile/config.mk \
   WORK_HOME=$(BUILD_ROOT)/pa_tile FLOW_VARIANT=$(1) NUM_CORES=$(pa_tile_CORES) \
   ABSTRACT_SOURCE=$(2) CORNERS=$(3) do-generate_abstract
+
+# $(call view_sdc,VARIANT,STAGE,CORNER): the SDC that CORNER's view is written from
+view_sdc = { cat $(call tile_variant,$(1))/$(2).plain.sdc; \
+    echo 'set_input_transition $(TILE_CLOCK_TRANSITION_$(3)) [get_ports core_clk]'; \
+    $(if $(filter slow,$(3)),echo 'set_input_transition $(TILE_INPUT_TRANSITION) [all_inputs -no_clocks]';) } \
+    > $(call tile_variant,$(1))/$(2).$(3).sdc && \
+  cp $(call tile_variant,$(1))/$(2).$(3).sdc $(call tile_variant,$(1))/$(2).sdc
 
 # $(call tile_views,VARIANT,STAGE[,SOURCE VARIANT])
 tile_source = $(BUILD_ROOT)/pa_tile/results/asap7/pa_tile/$(or $(1),base)
@@ -154,29 +171,22 @@ tile_views = rm -rf $(call tile_variant,$(1)) && \
   mkdir -p $(call tile_variant,$(1)) && \
   cp $(call tile_source,$(3))/$(2).odb $(call tile_variant,$(1))/ && \
   grep -v '^set_driving_cell' $(call tile_source,$(3))/$(2).sdc > $(call tile_variant,$(1))/$(2).plain.sdc && \
-  { cat $(call tile_variant,$(1))/$(2).plain.sdc; \
-    echo 'set_input_transition $(TILE_INPUT_TRANSITION) [all_inputs -no_clocks]'; } \
-    > $(call tile_variant,$(1))/$(2).slow.sdc && \
   for extra in spef gds; do \
     if [ -f $(call tile_source,$(3))/$(2).$$extra ]; then cp $(call tile_source,$(3))/$(2).$$extra $(call tile_variant,$(1))/; fi; \
   done && \
-  cp $(call tile_variant,$(1))/$(2).slow.sdc $(call tile_variant,$(1))/$(2).sdc && \
-  $(call view_corner,$(1),$(2),slow) && \
-  cp $(call tile_variant,$(1))/$(2).plain.sdc $(call tile_variant,$(1))/$(2).sdc && \
-  $(call view_corner,$(1),$(2),fast) && \
-  $(call view_corner,$(1),$(2),typical) && \
+  $(foreach corner,$(TILE_VIEW_CORNERS),$(call view_sdc,$(1),$(2),$(corner)) && $(call view_corner,$(1),$(2),$(corner)) &&) \
   python3 $(PROJECT_ROOT)/scripts/views/input_limit.py --limit $(TILE_INPUT_TRANSITION) \
-    $(foreach corner,slow fast typical,$(call tile_variant,$(1))/pa_tile_$(corner).lib) && \
+    $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_variant,$(1))/pa_tile_$(corner).lib) && \
   $(if $(filter 6_final,$(2)),$(call tile_derates,$(1),$(3)),true)
 
 # The routed tile's views take the tile's own derate into their setup and
 # hold values, from the tile timed flat on its netlist and SPEF under the
 # SDC that each view was written from. Views from placement and the tree
 # have no netlist or SPEF of their own and keep the writer's values.
-tile_derates = $(foreach corner,slow fast typical,python3 $(PROJECT_ROOT)/scripts/views/derate_checks.py \
+tile_derates = $(foreach corner,$(TILE_VIEW_CORNERS),python3 $(PROJECT_ROOT)/scripts/views/derate_checks.py \
     --liberty $(call tile_variant,$(1))/pa_tile_$(corner).lib --corner $(corner) \
     --netlist $(call tile_source,$(2))/6_final.v --spef $(call tile_source,$(2))/6_final.spef \
-    --sdc $(call tile_variant,$(1))/6_final.$(if $(filter slow,$(corner)),slow,plain).sdc \
+    --sdc $(call tile_variant,$(1))/6_final.$(corner).sdc \
     --log $(call tile_variant,$(1))/derate_checks_$(corner).log &&) true
 
 .PHONY: pa_tile-views-placed pa_tile-views-cts pa_tile-views

@@ -38,10 +38,9 @@ views_sdc = VIEWS_DATABASE=$(2) VIEWS_MODE=$(3) VIEWS_SDC=$(CURDIR)/constraints/
   > $(VIEWS_FILES).logs/sdc_$(1)_$(3).log
 
 # The tile's Liberty views are compared with its flat timing under the SDC
-# that the flow wrote each from: the slow view's gives every data input the
-# transition that the view was written at.
+# that the flow wrote each from, with the input transitions of that corner.
 views_check = $(PYTHON) scripts/views/check.py --views $(VIEWS_FILES) \
-  --model-sdc $(VIEWS_TILE)/views/6_final.plain.sdc --model-sdc-ss $(VIEWS_TILE)/views/6_final.slow.sdc \
+  --model-sdc-ss $(VIEWS_TILE)/views/6_final.slow.sdc --model-sdc-ff $(VIEWS_TILE)/views/6_final.fast.sdc \
   --out $(VIEWS_FILES).check --jobs $(VIEWS_THREADS)
 
 .PHONY: views views-check views-check-bad

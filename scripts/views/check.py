@@ -52,10 +52,8 @@ def arguments():
     parser = argparse.ArgumentParser(description="Read the hand-off views back and compare the tile's "
                                                  "Liberty views with its flat timing.")
     parser.add_argument("--views", required=True, help="folder that make views wrote")
-    parser.add_argument("--model-sdc", required=True,
-                        help="SDC from which the tile's fast Liberty view was written (inputs at an ideal edge)")
-    parser.add_argument("--model-sdc-ss", required=True,
-                        help="SDC from which the tile's slow Liberty view was written (with its input transition)")
+    parser.add_argument("--model-sdc-ss", required=True, help="SDC from which the tile's SS Liberty view was written")
+    parser.add_argument("--model-sdc-ff", required=True, help="SDC from which the tile's FF Liberty view was written")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=PATH",
                         help="read PATH in place of the views' FILE")
     parser.add_argument("--out", required=True)
@@ -349,7 +347,7 @@ def arcs_jobs(files, settings, options, out):
     wrapper = out / "pa_tile_model.v"
     write_wrapper(files["pa_tile.v"], wrapper)
     # Each corner is compared under the SDC that its view was written from.
-    written_from = {"SS": options.model_sdc_ss, "FF": options.model_sdc}
+    written_from = {"SS": options.model_sdc_ss, "FF": options.model_sdc_ff}
 
     jobs = {}
     for corner, variable in CORNERS.items():
@@ -597,7 +595,7 @@ def main():
         settings = flow_settings(out)
         jobs = {"readback": readback_job(files, settings, out, options.timeout)}
         jobs.update(arcs_jobs(files, settings, options, out))
-        wires = output_wire_delays(files["pa_tile_SS.spef"], options.model_sdc)
+        wires = output_wire_delays(files["pa_tile_SS.spef"], options.model_sdc_ss)
     except CheckError as error:
         print(f"{NAME}: ERROR {error}")
         print(f"{NAME}: FAIL")
