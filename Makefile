@@ -89,6 +89,7 @@ ci: model-test xcheck function early
 TILE_VIEWS := build/flow/pa_tile/results/asap7/pa_tile/views
 TILE_ODB   := build/flow/pa_tile/results/asap7/pa_tile/eco/6_final.odb
 TOP_ODB    := build/flow/murrelet_pa/results/asap7/murrelet_pa/eco/6_final.odb
+TOP_NETLIST := build/flow/murrelet_pa/results/asap7/murrelet_pa/eco/6_final.v
 OWN        := build/own
 
 # Every level from a clean build to GDS, then the command and the project's
@@ -118,10 +119,10 @@ signoff-tile-checks:
 signoff-top-line:
 	$(MAKE) -j1 -C flow murrelet_pa-final PA_TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
 	$(MAKE) -j1 -C flow murrelet_pa-eco PA_TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
-	rc=0; $(MAKE) -j5 -k signoff-top scan-top xcheck-signoff channel-width slvt-share || rc=1; \
+	rc=0; $(MAKE) -j5 -k signoff-top scan-top scan-enable xcheck-signoff channel-width slvt-share || rc=1; \
 	  $(MAKE) -j1 clock-top || rc=1; exit $$rc
 
-OWN_CHECKS := scan-in-loads scan-tile scan-top xcheck-signoff flat-timing tile-utilization channel-width \
+OWN_CHECKS := scan-in-loads scan-enable scan-tile scan-top xcheck-signoff flat-timing tile-utilization channel-width \
               slvt-share clock-tile clock-top
 .PHONY: signoff-build signoff-tile-build signoff-tile-checks signoff-top-line
 .PHONY: signoff-checks signoff-tile signoff-top $(OWN_CHECKS)
@@ -160,6 +161,11 @@ flat-timing:
 # scan_in pins, read from the netlist that sign-off extracted from the tile
 scan-in-loads:
 	$(PYTHON) scripts/signoff_checks/scan_in_loads.py --netlist $(SO_TILE)/layout/final.v
+
+# The proof behind the top's functional-mode exception at its own scan
+# flip-flops' SI pins, read from the top's final netlist
+scan-enable:
+	$(PYTHON) scripts/signoff_checks/scan_enable.py --netlist $(TOP_NETLIST)
 
 tile-utilization:
 	openroad -python -exit scripts/signoff_checks/tile_utilization.py $(TILE_ODB)

@@ -213,10 +213,29 @@ if {$mode eq "func"} {
   set_false_path -setup -to [get_pins u_tile_*/scan_in*]
 }
 
+# The same holds for the top's own scan flip-flops: each takes SE from
+# scan_en through buffers and an even number of inverters, which the top's
+# final netlist shows in every sign-off run (make scan-enable), so with
+# scan_en at 0 it takes D and no value on its SI pin reaches its state.
+# Holding scan_en at 0 does not end the timer's setup check at SI, since
+# some of the SI constraints in the cells' Liberty carry no condition on
+# SE; in release-5 the ECO stage met paths from tile 7's lockup latches
+# into band SI pins at -34 ps, half-cycle paths that carry data only in
+# shift.
+if {$mode eq "func" && ([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
+  set band_scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] \
+                          -filter "lib_pin_name == SI"]
+  # Flip-flops have SI pins only after the flow's scan swap.
+  if {[llength $band_scan_inputs] > 0} {
+    # a flip-flop samples SI only while scan_en is high, in shift at 10 ns
+    set_false_path -setup -to $band_scan_inputs
+  }
+}
+
 # The flow reads this file with no mode and leaves scan_en free, so that the
 # shift paths keep their hold checks and get hold repair. Their setup matters
 # only in shift mode at 10 ns, which sign-off times, and sign-off's func mode
-# removes the same paths by holding scan_en at 0. The flow therefore drops
+# drops the same setup by the exceptions above. The flow therefore drops
 # only their setup at the functional period.
 if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]} {
   # scan_en is static in func and settles over whole 10 ns periods in shift

@@ -288,7 +288,12 @@ Shift runs at 100 MHz with ``scan_en`` high, and the longest chain takes
 held at 0 there. The top's SDC times the links into the tiles' ``scan_in``
 pins in ``shift`` only, which holds because with ``scan_en`` at 0 a
 tile's ``scan_in`` reaches no register (``make scan-in-loads`` shows this
-on the tile's final netlist in every sign-off run).
+on the tile's final netlist in every sign-off run). After release-5 the
+top's SDC also drops setup at the SI pins of the top's own scan flip-flops
+in ``func``, since each takes SE from ``scan_en`` through buffers and an
+even number of inverters (``make scan-enable`` shows this on the top's
+final netlist), while some SI constraints of the cells' Liberty carry no
+condition on SE and so stay timed with ``scan_en`` held at 0.
 
 Clock gates are ASAP7 ``ICGx*`` cells behind the wrapper
 ``cell_clock_gate``, with SE on ``scan_en``, so every gate is open in

@@ -499,7 +499,10 @@ a tile each ``scan_in`` bit reaches only the SI pin of its chain's first
 flip-flop, whose SE comes from ``scan_en``, so in func mode, with
 ``scan_en`` at 0, a value on ``scan_in`` reaches no register and no output;
 the check ``make scan-in-loads`` shows this on the tile's final netlist in
-every sign-off run.
+every sign-off run. Setup at the SI pins of the top's own scan flip-flops
+is likewise timed in shift mode only: each takes SE from ``scan_en``
+through buffers and an even number of inverters, which ``make
+scan-enable`` shows on the top's final netlist.
 
 11 Floorplan
 ============

@@ -32,6 +32,10 @@ Check                                          Bad input                       W
                                                buffer tree
 ``scripts/signoff_checks/scan_in_loads.py``    a missing file, a missing       ``scan_in_loads ERROR`` and exit 2 on each
                                                module
+``scripts/signoff_checks/scan_enable.py``      ``tests/cases/scan_enable_bad`` ``flop_1: SE takes scan_en inverted``,
+                                               ``.v``: one SE through an       ``flop_2: SE comes from d, not from scan_en``,
+                                               inverter, one from a data       ``scan_enable FAIL`` (``tests/test_scan_enable.py``
+                                               input; a missing file           runs both in ``make model-test``); exit 2
 ``scripts/signoff_checks/clock_report.py``     the top-eco-3 layout with the   ``1 drivers have no parasitics  FAIL``
                                                D_NET of ``clock_entry_out``
                                                removed from the SS SPEF

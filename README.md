@@ -189,7 +189,8 @@ its ECO stage and its views, then the top on them with its own ECO stage,
 which routes the whole top again from its guides and then swaps threshold
 voltages on its own extraction), and runs `signoff` on
 both levels and the project's own checks: the netlist proof behind the
-top's exception at the tiles' `scan_in` pins (`make scan-in-loads`), scan
+top's exceptions at the tiles' `scan_in` pins (`make scan-in-loads`) and
+at the SI pins of its own scan flip-flops (`make scan-enable`), scan
 shift simulation through every chain, the four-state simulation, flat
 timing across the hierarchy, routed tile utilization, channel width, SLVT
 share and clock reports. The tile's checks run while the top is built. The
