@@ -469,6 +469,12 @@ Worst of the twelve channel links          +331.4 ps       +111.3 ps
 Scan links between tiles (``shift``)       +4,301.4 ps     +5,158.8 ps
 =========================================  ==============  =============
 
+In release-5, on the views of section 2, flat timing passed every setup
+(``func`` SS +0.09 ps, on a path of the top alone) and ``func`` hold, and
+missed ``shift`` hold at FF by 2.04 ps at the output port
+``scan_out[11]``, whose budget flat timing counts from a tile's register
+(runs/release_2.rst). In release-4:
+
 The worst path of the flat run in ``func`` at SS is -11.19 ps, from the
 broadcast register ``u_bcast_3.ins_w_en`` into tile 0's ``word_w_en``. At
 the top the same path is timed to the tile's ``ins_w_en`` pin through the

@@ -1,15 +1,15 @@
 name,figure,value
 murrelet_pa,bench_dot_cycles,72
-murrelet_pa,cell_area_um2,2465.2
+murrelet_pa,cell_area_um2,2529.08
 murrelet_pa,core_area_um2,99069.6
 murrelet_pa,die_area_um2,99821.2
-murrelet_pa,excepted_endpoints,215
+murrelet_pa,excepted_endpoints,207
 murrelet_pa,exceptions,11
-murrelet_pa,hold_slack_ns,0.003644
+murrelet_pa,hold_slack_ns,0.006843
 murrelet_pa,max_delays_ns,13.125
 murrelet_pa,period_ns,0.9375
 murrelet_pa,power_mw,95.1933
-murrelet_pa,setup_slack_ns,-0.03308
+murrelet_pa,setup_slack_ns,0.005135
 murrelet_pa,synth_cells,14250
 murrelet_pa,timed_endpoints,13372
 murrelet_pa,wire_length_um,400362

@@ -9,11 +9,11 @@ dot products of one- to eight-bit two's-complement operands and is built to
 close at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C, with full scan and clock
 gating.
 
-![routed top level, run release-4 (release 1.0)](runs/murrelet_pa_routed.png)
+![routed top level, run release-5](runs/murrelet_pa_routed.png)
 
 ## Release 1.0
 
-This is release 1.0 of murrelet-pa. Its figures come from run release-4:
+Release 1.0 of murrelet-pa is the tag `release-1.0`. Its figures come from run release-4:
 one `make signoff` from a clean clone on the outline frozen in the
 specification (doc/plan.rst, section 11.1; tile die 86.238 x 86.40 um, top
 die 386.952 x 257.968 um), followed by `make views` (runs/release_1.rst).
@@ -47,72 +47,98 @@ The RTL is frozen (plan 11.1), with the later changes listed there.
 
 ## Targets and results
 
-Each figure is from release-4 and was signed off with `signoff run`,
-unless the row names an own check. `runs/release_4_pa_tile.txt` and
-`runs/release_4_murrelet_pa.txt` are excerpts of the two sign-off reports,
-and `runs/README.md` lists every run.
+Each figure is from release-5, the latest whole run, and was signed off
+with `signoff run`, unless the row names an own check; release 1.0's
+figures are in runs/release_1.rst. `runs/release_5_pa_tile.txt` and
+`runs/release_5_murrelet_pa.txt` are excerpts of the two sign-off reports,
+and `runs/README.md` lists every run. The tile's figures equal release-4's.
 
-| Target | Limit | Measured in release-4 |
+| Target | Limit | Measured in release-5 |
 |---|---|---|
 | Throughput, INT8 dot product of 64 terms per tile | at most 80 cycles | 72 cycles (bench run `test=workload`) |
 | Bench runs on RTL and on both netlists | all pass | RTL: 15 of 15 (tile), 16 of 16 (top); gate-level 24 of 24 at each level |
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 100% and 99.4% |
 | Mutants caught | 85% and 70% | tile 100% and 100%; top 100% and 100% |
 | Core clock at SS, 5% OCV, tile | no negative slack | setup +15.0 ps, hold +4.8 ps (func FF) and +2.8 ps (shift FF) |
-| Core clock at SS, 5% OCV, top | no negative slack | setup -0.16 ps at one SRAM write-data pin and -33.1 ps at 8 `st_data` outputs; hold +5.6 ps (func FF) and +3.6 ps (shift FF) (estimate) |
+| Core clock at SS, 5% OCV, top | no negative slack | setup +5.1 ps; hold +8.8 ps (func FF) and +6.8 ps (shift FF) (estimate) |
 | Tile cells after synthesis | 48,000 | 25,000 |
 | Tile utilization after routing | 52% | 52.12% (own check) |
 | Die area (outline goal) | tile 7,414 to 7,460 um2; top 99,322 to 99,920 um2 | tile 7,451 um2; top 99,821 um2 |
-| SLVT share | at most 25% of cells | tile 0.87%, top 9.20% (own check) |
+| SLVT share | at most 25% of cells | tile 0.87%, top 9.02% (own check) |
 | Channels between tiles | at most 10 um | 9.906 to 9.954 um (own check) |
-| Static IR drop, tile and top | 0.5% and 2.5% | tile 0.397%; top 1.74% (VSS; VDD 1.48%) (estimate) |
-| Power at TT, workload | - | tile 4.33 mW; top 96.4 mW, of which 89.0 mW in the tiles and SRAMs (estimate) |
+| Static IR drop, tile and top | 0.5% and 2.5% | tile 0.397%; top 1.49% (VSS; VDD 1.48%) (estimate) |
+| Power at TT, workload | - | tile 4.33 mW; top 96.4 mW, of which 88.9 mW in the tiles and SRAMs (estimate) |
 | DRC and LVS | clean | tile clean; top clean |
 | Scan shift through every chain | all chains | 8 of 8 (tile), 16 of 16 (top) (own check) |
-| Clock-pin slew at TT | at most 60 ps | tile 32.1 ps; top 241.8 ps at one reset register, every other pin met |
-| Skew between tiles' clock pins at FF | at most 30 ps (plan 12.2) | 10.4 ps (own check) |
-| Port-register skew | at most 5% of the period | tile 13.5 ps; top 36.8 ps at SS (limit 46.9 ps) |
-| Data slew | at most 320 ps | met at both levels |
-| Flat timing across the hierarchy | no negative slack | func SS setup -11.19 ps from a broadcast register into tile 0; hold +4.77 ps (func FF) and +2.77 ps (shift FF); every link between tiles passes (own check) |
-| `make signoff` run time | 5 h | 4 h 47 min |
+| Clock-pin slew at TT | at most 60 ps | tile 32.1 ps; top 25.5 ps |
+| Skew between tiles' clock pins at FF | at most 30 ps (plan 12.2) | 15.4 ps (own check) |
+| Port-register skew | at most 5% of the period | tile 13.5 ps; top 63.2 ps at SS at one register, 2 of 1,216 over (limit 46.9 ps) |
+| Data slew | at most 320 ps; 50 ps at tile data inputs (the tile's views) | tile met; top met except `u_tile_0/scan_in[1:0]` at 92.6 and 65.9 ps |
+| Flat timing across the hierarchy | no negative slack | func SS setup +0.09 ps; hold +4.77 ps (func FF) and -2.04 ps (shift FF, at `scan_out[11]`); every link between tiles passes (own check) |
+| `make signoff` run time | 5 h | 5 h 10 min |
 
 ## Open items
 
-Every failing item stands in `signoff/pending` with its figure, cause and
-the attempts made.
+Every failing item of release-5 stands in `signoff/pending` with its
+figure, cause and the attempts made. Release 1.0's misses of setup,
+clock-pin slew and flat setup were closed in release-5.
 
-* Top setup at eight `st_data` outputs (-33.1 ps) and into one SRAM
-  write-data pin (-0.16 ps); closed after the release by the ECO stage's
-  swap step (see Since release 1.0), not yet in a whole run. The worst output path runs through a buffer
-  that the top's ECO stage put on the store read index's 82-load net; the
-  stage judged the path at +10.4 ps on an estimate of that buffer's wires,
-  then routed the whole top again, after which the path reads 43 ps worse.
-  In release 1.0 the ECO stage does not judge its own routed result.
-* Top clock-pin slew, 241.8 ps at TT at one reset-tree register,
-  `u_reset.zone_tree[0].bottom_tile_reset`, which hangs on an inner net of
-  the tree behind a wire-length repair buffer instead of on a leaf.
-* Flat timing across the hierarchy, -11.19 ps of setup at SS from the
-  broadcast register `u_bcast_3.ins_w_en` into tile 0's `word_w_en`: the
-  top times this path at the tile's port through the tile's Liberty view,
-  where it passes, but flat it also counts the 14 hold buffers that the
-  tile put behind its `ins_w_en` input. Two more misses (-7.55 and
-  -4.30 ps) start at tile 7's lockup latches and carry data only in shift.
+* Top slew at two tile inputs, `u_tile_0/scan_in[1]` and `scan_in[0]`,
+  92.6 and 65.9 ps at SS against the 50 ps that the tile's views give each
+  data input: both pins lie on tile 0's west edge far below the band,
+  where no row lies, so their last buffers stand in the band.
+* Top port-register skew, 63.2 ps at SS against 46.9 ps, at
+  `u_st_stream.read_copy[9]`, which the tree builder hung on a level-2 net
+  and the tree script's far-register step buffered from it, so it is
+  clocked 63 ps before the mean.
+* Flat timing across the hierarchy, shift hold at FF -2.04 ps at the
+  output port `scan_out[11]`, whose budget flat timing counts from a
+  tile's register; the top's sign-off passes shift hold at +6.84 ps.
+* `make signoff` took 5 h 10 min, over the 5 h goal.
 * Router work in the tile: AO221x1 is 2% of the tile's cells and lies
   under 26% of the router's second-pass violations (runs/closure_1.rst).
 
 ## Since release 1.0
 
+Run release-5 (runs/release_2.rst) is the latest whole `make signoff`
+from a clean clone, at commit 8200669; `make views` and
+`make views-check-bad` ran in the same clone. It holds these changes:
+
 * The top's ECO stage judges its own routed result: after the whole top is
   routed again and extracted, `flow/murrelet_pa/vt_swap.tcl` moves the
   cells of paths within 5 ps of setup from RVT to LVT, then from LVT to
-  SLVT, with no change to any wire, and the report and GDS are made again.
-  Run as the Makefile runs it on a copy of release-4's ECO result (run
-  vt-swap-1), it swapped 60 cells, and sign-off's slack check then read
-  setup +9.3 ps, output setup +11.9 ps (`st_data`) and hold +5.6 ps (func
-  FF) and +3.6 ps (shift FF), with electrical passing. No whole
-  `make signoff` has run with it yet. The two setup rows are taken out of
-  `signoff/pending`, and a row holds the top's recorded setup slack open
-  until the next whole run records it again.
+  SLVT, with no change to any wire. In release-5 it swapped 44 cells and
+  took the top from -30.6 ps to +5.1 ps of setup on its own extraction.
+* The tree script's far-register step looks at the nets of every buffer
+  on the tree, the net repair's `wire*` and `max_length*` buffers too, and
+  counts only register clock pins: release-4's reset register at 241.8 ps
+  now has a buffer beside it, and every clock pin met the slew limit.
+* The tile's Liberty views are written with 50 ps at each data input
+  (SS), the tiles' clock-pin transition of each corner at the clock pin,
+  a 50 ps limit at each data input and the tile's derate in each setup
+  and hold value (doc/integration.rst, section 2). Release-4's views read
+  a broadcast into tile 0 55 ps better than flat timing did; the top's
+  flow now sees such paths.
+
+Release-5's results: pa_tile `SIGNOFF PASS` (28), as in release-4.
+murrelet_pa `SIGNOFF FAIL` with 27 checks passed: setup and hold pass in
+every mode (+5.1 ps setup, +8.8 and +6.8 ps hold at FF), every clock pin
+meets the slew limit, and DRC, LVS and IR drop pass. It failed on the
+slew at two tile inputs (92.6 and 65.9 ps at `u_tile_0/scan_in[1:0]`,
+against the 50 ps that the new views give), the port-register skew of one
+register (63.2 ps at `u_st_stream.read_copy[9]`, against 46.9), a stale
+pending row and the record; after the rows and the record were renewed
+from the same build, slack and the record read PASS and clocks and
+electrical OPEN. Flat timing passed every setup and `func` hold and failed
+`shift` hold by 2.04 ps at `scan_out[11]`, a port whose budget flat timing
+counts from a tile's register. `make signoff` took 5 h 10 min, over the
+5 h goal. The views were built and read back.
+
+After release-5: the top's SDC drops setup at the SI pins of its own scan
+flip-flops in `func`, with the new own check `make scan-enable` as its
+proof (every one of the top's 2,430 scan flip-flops takes SE from
+`scan_en` through buffers and an even number of inverters). No whole run
+has used it yet.
 
 ## Release notes
 
@@ -194,9 +220,11 @@ at the SI pins of its own scan flip-flops (`make scan-enable`), scan
 shift simulation through every chain, the four-state simulation, flat
 timing across the hierarchy, routed tile utilization, channel width, SLVT
 share and clock reports. The tile's checks run while the top is built. The
-tile line runs on 12 threads and took 1 h 43 min in release-4; the top then
+tile line runs on 12 threads and took 1 h 43 min in release-4 (1 h 53 min in
+release-5); the top then
 runs on 14 threads, and its checks that read only the databases run beside
-its sign-off (runs/release_1.rst gives the time of each stage).
+its sign-off (runs/release_1.rst and runs/release_2.rst give the time of
+each stage).
 
 `make views` builds the hand-off views of both levels from the final
 databases into `build/views`, with a manifest, and reads them back in a

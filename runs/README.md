@@ -50,11 +50,14 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | eco-swap-1 | murrelet_pa | release-4's final top (4 threads, trial): the tile's threshold-swap script on the top's own routed parasitics, 48 RVT cells to LVT, no routing | -8.1 at st_data (-34.4 before, same extraction) | - | - | - | - | - | - | release_1.rst |
 | eco-swap-2 | murrelet_pa | eco-swap-1's result (4 threads, trial): 13 LVT cells to SLVT on its own extraction, no routing | +10.6 at st_data (probe); +5.0 estimate | - | +6.1 estimate | - | - | - | - | release_1.rst |
 | vt-swap-1 | murrelet_pa | after release 1.0: the ECO stage's new swap step (vt_swap.tcl) run as the Makefile runs it on a copy of release-4's ECO result (4 threads), 60 cells swapped; slack, clocks and electrical of sign-off | +9.3 (sign-off; st_data +11.9) | - | +5.6, shift +3.6 | - | - | - | - | release_1.rst |
+| top-clock-4 | murrelet_pa | release-4's placed top (3 threads), tree stage with the far-register step on the nets of every buffer of the tree; clock-pin slew at placement (M3) | - | - | - | - | - | - | - | release_2.rst |
+| views-50-1 | both | release-4's routed tile and top (2 and 3 threads): tile views at 50 ps input and 47/39/37 ps clock transition, input limits and the tile's derate; read-back; the top read with them | +5.9 at tile 0's ins_w_en (view; flat -11.19) | - | - | - | - | - | - | release_2.rst |
+| release-5 | both | make signoff from a clean clone of 8fdb18b, moved to 8200669 before the steps that read the changes: tile as release-4, SIGNOFF PASS (28); top on the new views with the swap step; whole sign-off runs; own checks; views | tile +15.0; top +5.1 | - | tile +4.8 (shift +2.8); top +8.8, shift +6.8 | 0 | 0 | tile 3,660 (52.12%) | tile 26,421; top 18,405 | release_2.rst |
 
 Pictures: `pa_tile_placed.png` (release-4, cells coloured by unit),
 `pa_tile_routed.png` (release-4), `murrelet_pa_placed.png` (top-place-2)
-and `murrelet_pa_routed.png` (release-4 after its ECO stage). The whole
+and `murrelet_pa_routed.png` (release-5 after its ECO stage). The whole
 sign-off runs and the project's own checks on tile-eco-1 and top-route-1
 are in signoff_1.rst, those of the clean-clone runs in signoff_2.rst,
-signoff_3.rst, signoff_4.rst and release_1.rst, whose sign-off excerpts
-are release_4_pa_tile.txt and release_4_murrelet_pa.txt.
+signoff_3.rst, signoff_4.rst, release_1.rst and release_2.rst, whose sign-off
+excerpts are release_4_*.txt and release_5_*.txt.
