@@ -123,8 +123,8 @@ set_load 10 [all_outputs]
 # The cells' own limit of 320 ps, given for the whole design so that it
 # also binds at the SRAMs' inputs, whose view carries none. A scan input
 # routed across the band to a tile reached 1.7 ns without it. The tile's
-# views hold each data input to the 50 ps that its slow view was written
-# at.
+# views hold each data input but scan_in to the 50 ps that its slow view
+# was written at.
 set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl

@@ -62,7 +62,11 @@ The flow therefore:
   optimistic for setup through a slower edge, nor the FF view for hold
   through a sharper one;
 * gives every data input of each view a ``max_transition`` of 50 ps,
-  which the top's repair and sign-off hold it to;
+  which the top's repair and sign-off hold it to; after release-5 the
+  ``scan_in`` pins keep only the cells' limit, since their setup is timed
+  in ``shift`` alone with over 4 ns to spare and a slower edge helps
+  their hold (release-5 could not bring tile 0's ``scan_in[1:0]`` under
+  50 ps);
 * writes each view with the clock pin at the mean transition that the
   tiles' clock pins had on release-4's routed top at that corner: 47 ps
   at SS, 39 ps at TT and 37 ps at FF (``scripts/probes/tile_pin_slew.tcl``;

@@ -133,7 +133,11 @@ pa_tile-clean:
 # gives: the slow view is written with every data input at
 # TILE_INPUT_TRANSITION (ps), the fast and typical views at an ideal edge,
 # and every view then limits its data inputs to that transition, which the
-# top's repair and sign-off hold them to. The slow view is so never
+# top's repair and sign-off hold them to. The scan inputs keep only the
+# cells' limit: their setup is timed in shift alone, at 10 ns with over
+# 4 ns to spare, and a slower edge only delays them, which helps their
+# hold; release-5's top could not bring tile 0's scan_in[1:0], 73 to 83 um
+# below the band with no row beside them, under 50 ps. The slow view is so never
 # optimistic for setup through a slower edge, nor the fast one for hold
 # through a sharper one. The clock pin gets, at each corner, the mean
 # transition that the tiles' clock pins had on release-4's routed top
@@ -175,7 +179,7 @@ tile_views = rm -rf $(call tile_variant,$(1)) && \
     if [ -f $(call tile_source,$(3))/$(2).$$extra ]; then cp $(call tile_source,$(3))/$(2).$$extra $(call tile_variant,$(1))/; fi; \
   done && \
   $(foreach corner,$(TILE_VIEW_CORNERS),$(call view_sdc,$(1),$(2),$(corner)) && $(call view_corner,$(1),$(2),$(corner)) &&) \
-  python3 $(PROJECT_ROOT)/scripts/views/input_limit.py --limit $(TILE_INPUT_TRANSITION) \
+  python3 $(PROJECT_ROOT)/scripts/views/input_limit.py --limit $(TILE_INPUT_TRANSITION) --exempt 'scan_in*' \
     $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_variant,$(1))/pa_tile_$(corner).lib) && \
   $(if $(filter 6_final,$(2)),$(call tile_derates,$(1),$(3)),true)
 

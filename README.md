@@ -86,7 +86,9 @@ clock-pin slew and flat setup were closed in release-5.
 * Top slew at two tile inputs, `u_tile_0/scan_in[1]` and `scan_in[0]`,
   92.6 and 65.9 ps at SS against the 50 ps that the tile's views give each
   data input: both pins lie on tile 0's west edge far below the band,
-  where no row lies, so their last buffers stand in the band.
+  where no row lies, so their last buffers stand in the band. After
+  release-5 the views leave `scan_in` out of that limit (its setup is
+  timed in shift alone, with 4.28 ns to spare); no whole run has used it.
 * Top port-register skew, 63.2 ps at SS against 46.9 ps, at
   `u_st_stream.read_copy[9]`, which the tree builder hung on a level-2 net
   and the tree script's far-register step buffered from it, so it is
