@@ -365,6 +365,7 @@ utl::info FLW 983 "cts_after: $leaves_moved leaf buffers moved to their register
 set far_reach      [expr {round(20.0 * $micron)}]
 set leaf_far_reach [expr {round(30.0 * $micron)}]
 set far_buffers 0
+set far_buffer_names {}
 foreach inst [$block getInsts] {
   if {![string match {clkbuf_*} [$inst getName]] && ![string match {BUF*} [[$inst getMaster] getName]]} {
     continue
@@ -422,10 +423,114 @@ foreach inst [$block getInsts] {
       $term disconnect
       $term connect $far_net
     }
+    lappend far_buffer_names far_sink_buffer_$far_buffers
     incr far_buffers
   }
 }
 utl::info FLW 993 "cts_after: $far_buffers buffers beside registers far from their net's driver"
+
+# Each such buffer is then brought within half the port-skew limit of the
+# mean clock arrival of the registers on its clock. A buffer fed from an
+# upper net is clocked as many stages early as that net lies above the
+# leaves: in release-5, u_st_stream.read_copy[9], a register of the st_data
+# outputs, hung on the level-2 net clknet_2_0_0 and was clocked 59 ps
+# before the mean at placement (far_sink_buffer_6) and 63.2 ps before the
+# port registers' mean at sign-off, against a port-skew limit of 46.9. An
+# early buffer gets a delay stage in front of it; a late one, whose feed
+# runs far from a leaf input net, takes its input from one net further up,
+# once. One step a buffer each round. The limit is not tighter, since the
+# leaves of the st_data registers are clocked about 40 ps early by the
+# tree builder, and those outputs' setup, with 10 to 20 ps to spare in
+# release-5, rests on that.
+set far_balance_limit 24.0
+proc cts_root_means {} {
+  set sums [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set term [$inst findITerm CLK]
+    if {[$term getNet] eq "NULL"} {
+      continue
+    }
+    set root [cts_clock_root [$term getNet]]
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if {$root eq "" || $arrival eq ""} {
+      continue
+    }
+    dict lappend sums $root $arrival
+  }
+  set means [dict create]
+  dict for {root values} $sums {
+    dict set means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+proc cts_far_offset {inst means} {
+  set net [[$inst findITerm Y] getNet]
+  set arrivals {}
+  foreach term [$net getITerms] {
+    # Clock gates are clocked a gate's branch ahead of their registers
+    if {[$term isInputSignal] && [regexp {^(SDFH|DLL)} [[[$term getInst] getMaster] getName]] &&
+        [[$term getMTerm] getName] eq "CLK"} {
+      set arrival [get_property [get_pins "[[$term getInst] getName]/CLK"] arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  set root [cts_clock_root $net]
+  if {![llength $arrivals] || ![dict exists $means $root]} {
+    return 0.0
+  }
+  return [expr {[dict get $means $root] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set far_stages 0
+set far_raised 0
+set far_moved {}
+for {set round 0} {$round < 6} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set means [cts_root_means]
+  set acted 0
+  foreach name $far_buffer_names {
+    set inst [$block findInst $name]
+    set offset [cts_far_offset $inst $means]
+    if {$offset > $far_balance_limit} {
+      cts_delay_stage ${name}_delay_$round $delay_cell $inst
+      incr far_stages
+      incr acted
+    } elseif {$offset < -$far_balance_limit && $name ni $far_moved} {
+      lappend far_moved $name
+      set input [$inst findITerm A]
+      set feed [cts_driver [$input getNet]]
+      if {$feed eq "NULL" || [[$feed getInst] findITerm A] eq "NULL" ||
+          ![regexp {^BUF} [[[$feed getInst] getMaster] getName]]} {
+        continue
+      }
+      set upper [[[$feed getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      incr far_raised
+      incr acted
+    }
+  }
+  if {!$acted} {
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set means [cts_root_means]
+set far_worst 0.0
+foreach name $far_buffer_names {
+  set offset [cts_far_offset [$block findInst $name] $means]
+  if {abs($offset) > abs($far_worst)} {
+    set far_worst $offset
+  }
+}
+utl::info FLW 982 [format "cts_after: %d delay stages and %d raised feeds on far-register buffers; worst %.1f ps from its clock's mean" \
+  $far_stages $far_raised $far_worst]
 
 # A spine that is early gets a stage in front of its root. When a spine is
 # late, the band tree gets a stage instead. One stage at a time, until both

@@ -254,7 +254,7 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # between its driver and the port, with the larger margin that shift mode's
 # ports take (see below).
 set hold_margin      10.0
-set hold_port_margin 20.0
+set hold_port_margin 30.0
 set hold_cell        BUFx2_ASAP7_75t_R
 
 proc eco_hold_rounds {mode} {
@@ -344,7 +344,9 @@ set hold_func [eco_hold_rounds func]
 # uncertainty that the func rounds cover. A port's reference register is
 # chosen from both corners' arrivals here and at each corner alone in
 # sign-off, which moved the required time by 11 ps on the top that showed
-# the port misses, so ports take the larger margin. Func mode is then read
+# the port misses, and flat timing chooses it over the tiles' registers as
+# well (8.9 ps later at scan_out[11] in release-5), so ports take the
+# larger margin. Func mode is then read
 # again over shift, which sets its exceptions again.
 unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 unset_path_exceptions -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -11,10 +11,14 @@
 # are repaired. A port's reference register is chosen from both corners'
 # arrivals here and at each corner alone in sign-off, which moved its
 # required time by 11 ps on one routed top, so ports take a larger margin.
-# The ECO stage finishes this on the routed parasitics.
+# Flat timing chooses it over the tiles' registers as well, which are
+# clocked later at FF: release-5's scan_out[11] passed shift hold by
+# 6.84 ps at the top's sign-off and missed by 2.04 ps in flat timing, so
+# the margin is 30 ps, 20 beyond the SI pins'. The ECO stage finishes this
+# on the routed parasitics.
 
 set ::shift_margin      10.0
-set ::shift_port_margin 20.0
+set ::shift_port_margin 30.0
 set ::shift_cell        BUFx2_ASAP7_75t_R
 
 unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks fabric_clk]
