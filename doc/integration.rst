@@ -473,11 +473,17 @@ Worst of the twelve channel links          +331.4 ps       +111.3 ps
 Scan links between tiles (``shift``)       +4,301.4 ps     +5,158.8 ps
 =========================================  ==============  =============
 
-In release-5, on the views of section 2, flat timing passed every setup
-(``func`` SS +0.09 ps, on a path of the top alone) and ``func`` hold, and
-missed ``shift`` hold at FF by 2.04 ps at the output port
-``scan_out[11]``, whose budget flat timing counts from a tile's register
-(runs/release_2.rst). In release-4:
+In release-6 flat timing passed every setup (``func`` SS +8.54 ps) and
+every link, and missed hold at FF by 2.12 ps (``func``) and 4.12 ps
+(``shift``) on paths from the tiles' ``acc_sum`` outputs into
+``u_final_add.held``, which the top's sign-off passes at +7.9 and +5.9 ps
+(runs/release_3.rst). The view gives each output one clock-to-output
+delay, the latest, which is the limit named below; the ECO stage now
+keeps 25 ps of hold margin on paths from a tile's output (not yet in a
+whole run). In release-5 flat timing missed ``shift`` hold by 2.04 ps at
+the output port ``scan_out[11]``, whose budget flat timing counts from a
+tile's register; the 30 ps margin at ``scan_out`` closed it in release-6.
+In release-4:
 
 The worst path of the flat run in ``func`` at SS is -11.19 ps, from the
 broadcast register ``u_bcast_3.ins_w_en`` into tile 0's ``word_w_en``. At
@@ -518,29 +524,28 @@ block flat.
 7.1 Open items
 --------------
 
-The tile is signed off (``SIGNOFF PASS`` with 28 checks in release-4). The
-top is not. Its sign-off in release-4 ended ``SIGNOFF FAIL`` with 27 checks
-passed, DRC, LVS, IR drop and hold among them. The project's own checks
-all passed except flat timing. Each miss stands in ``signoff/pending``
-with its figure, as below.
+The tile is signed off (``SIGNOFF PASS`` with 28 checks in release-4,
+release-5 and release-6). The top is not. Its sign-off in release-6 ended
+``SIGNOFF FAIL`` with 26 checks passed, DRC, LVS, IR drop, setup, hold,
+slew and port-register skew among them. The project's own checks all
+passed except flat timing. Each miss stands in ``signoff/pending`` with
+its figure, as below (runs/release_3.rst).
 
 ==================================  ==================================================================
-Item                                Figure in release-4
+Item                                Figure in release-6
 ==================================  ==================================================================
-Output setup, ``func``              -33.1 ps at SS, from the store read index copy
-                                    ``read_copy[10]`` to ``st_data[104]``, 8 of 171 outputs
-Setup, ``func``                     -0.16 ps at SS, into the write data of ``u_feeder_6``'s SRAM,
-                                    1 of 6,466 endpoints
-Clock-pin slew                      241.8 ps at TT (limit 60 ps) at one reset-tree register,
-                                    ``u_reset.zone_tree[0].bottom_tile_reset``
-Flat timing                         ``func`` setup -11.19 ps at SS, broadcast into tile 0's
-                                    ``word_w_en`` (section 6.3)
+Constrained, ``func``               14 SI pins of ``u_ahb_regs`` on ``fabric_clk`` with no crossing
+                                    bound from ``core_clk``, taken away by the setup exception at the
+                                    top's SI pins; narrowed to paths within one clock after the run
+Flat timing                         hold at FF -2.12 ps (``func``) and -4.12 ps (``shift``) from the
+                                    tiles' ``acc_sum`` outputs into ``u_final_add.held`` (section 6.3)
 ==================================  ==================================================================
 
-The run's sign-off also failed on three pending rows under which nothing
-failed any more (hold in both modes and port-register skew, all met) and
-held the top's record of figures open; the rows are removed and the
-record was written again from release-4's build.
+The run's sign-off also failed on two pending rows under which nothing
+failed any more (release-5's slew at tile 0's ``scan_in`` pins and
+port-register skew, both met), and held the top's record of figures open
+by its pending row; the rows are removed and the record was written
+again from release-6's build under the narrowed exception.
 
 7.2 Running sign-off
 --------------------
@@ -549,8 +554,8 @@ record was written again from release-4's build.
 to GDS with their ECO stages, and runs ``signoff`` on both levels and the
 project's own checks: ``make scan-in-loads``, the scan shift simulation
 through every chain, the four-state simulation, flat timing, routed tile
-utilization, channel width, SLVT share and clock reports. Release-4 took
-4 h 47 min and ended with exit status 2 on the items above.
+utilization, channel width, SLVT share and clock reports. Release-6 took
+4 h 53 min and ended with exit status 2 on the items above.
 ``make signoff-checks`` runs the same checks on an existing build. ``make
 views`` then builds the set of section 2 from the final databases. Only a
 run that gives ``SIGNOFF PASS`` at both levels, with every own check

@@ -9,7 +9,7 @@ dot products of one- to eight-bit two's-complement operands and is built to
 close at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C, with full scan and clock
 gating.
 
-![routed top level, run release-5](runs/murrelet_pa_routed.png)
+![routed top level, run release-6](runs/murrelet_pa_routed.png)
 
 ## Release 1.0
 
@@ -47,100 +47,106 @@ The RTL is frozen (plan 11.1), with the later changes listed there.
 
 ## Targets and results
 
-Each figure is from release-5, the latest whole run, and was signed off
+Each figure is from release-6, the latest whole run, and was signed off
 with `signoff run`, unless the row names an own check; release 1.0's
-figures are in runs/release_1.rst. `runs/release_5_pa_tile.txt` and
-`runs/release_5_murrelet_pa.txt` are excerpts of the two sign-off reports,
+figures are in runs/release_1.rst. `runs/release_6_pa_tile.txt` and
+`runs/release_6_murrelet_pa.txt` are excerpts of the two sign-off reports,
 and `runs/README.md` lists every run. The tile's figures equal release-4's.
 
-| Target | Limit | Measured in release-5 |
+| Target | Limit | Measured in release-6 |
 |---|---|---|
 | Throughput, INT8 dot product of 64 terms per tile | at most 80 cycles | 72 cycles (bench run `test=workload`) |
 | Bench runs on RTL and on both netlists | all pass | RTL: 15 of 15 (tile), 16 of 16 (top); gate-level 24 of 24 at each level |
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 100% and 99.4% |
 | Mutants caught | 85% and 70% | tile 100% and 100%; top 100% and 100% |
 | Core clock at SS, 5% OCV, tile | no negative slack | setup +15.0 ps, hold +4.8 ps (func FF) and +2.8 ps (shift FF) |
-| Core clock at SS, 5% OCV, top | no negative slack | setup +5.1 ps; hold +8.8 ps (func FF) and +6.8 ps (shift FF) (estimate) |
+| Core clock at SS, 5% OCV, top | no negative slack | setup +7.2 ps; hold +7.9 ps (func FF) and +5.9 ps (shift FF) (estimate) |
 | Tile cells after synthesis | 48,000 | 25,000 |
 | Tile utilization after routing | 52% | 52.12% (own check) |
 | Die area (outline goal) | tile 7,414 to 7,460 um2; top 99,322 to 99,920 um2 | tile 7,451 um2; top 99,821 um2 |
-| SLVT share | at most 25% of cells | tile 0.87%, top 9.02% (own check) |
+| SLVT share | at most 25% of cells | tile 0.87%, top 8.86% (own check) |
 | Channels between tiles | at most 10 um | 9.906 to 9.954 um (own check) |
-| Static IR drop, tile and top | 0.5% and 2.5% | tile 0.397%; top 1.49% (VSS; VDD 1.48%) (estimate) |
-| Power at TT, workload | - | tile 4.33 mW; top 96.4 mW, of which 88.9 mW in the tiles and SRAMs (estimate) |
+| Static IR drop, tile and top | 0.5% and 2.5% | tile 0.397%; top 1.62% (VDD; VSS 1.50%) (estimate) |
+| Power at TT, workload | - | tile 4.33 mW; top 96.5 mW, of which 88.9 mW in the tiles and SRAMs (estimate) |
 | DRC and LVS | clean | tile clean; top clean |
 | Scan shift through every chain | all chains | 8 of 8 (tile), 16 of 16 (top) (own check) |
-| Clock-pin slew at TT | at most 60 ps | tile 32.1 ps; top 25.5 ps |
-| Skew between tiles' clock pins at FF | at most 30 ps (plan 12.2) | 15.4 ps (own check) |
-| Port-register skew | at most 5% of the period | tile 13.5 ps; top 63.2 ps at SS at one register, 2 of 1,216 over (limit 46.9 ps) |
-| Data slew | at most 320 ps; 50 ps at tile data inputs (the tile's views) | tile met; top met except `u_tile_0/scan_in[1:0]` at 92.6 and 65.9 ps |
-| Flat timing across the hierarchy | no negative slack | func SS setup +0.09 ps; hold +4.77 ps (func FF) and -2.04 ps (shift FF, at `scan_out[11]`); every link between tiles passes (own check) |
-| `make signoff` run time | 5 h | 5 h 10 min |
+| Clock-pin slew at TT | at most 60 ps | tile 32.1 ps; top 26.2 ps |
+| Skew between tiles' clock pins at FF | at most 30 ps (plan 12.2) | 25.65 ps (own check) |
+| Port-register skew | at most 5% of the period | tile 13.5 ps; top 42.6 ps at SS (limit 46.9 ps) |
+| Data slew | at most 320 ps; 50 ps at tile data inputs but `scan_in` (the tile's views) | tile met; top met, worst tile input 44.9 ps |
+| Flat timing across the hierarchy | no negative slack | func SS setup +8.54 ps; hold -2.12 ps (func FF) and -4.12 ps (shift FF), from tile outputs `acc_sum` into `u_final_add.held`; every link between tiles passes (own check) |
+| `make signoff` run time | 5 h | 4 h 53 min |
 
 ## Open items
 
-Every failing item of release-5 stands in `signoff/pending` with its
-figure, cause and the attempts made. Release 1.0's misses of setup,
-clock-pin slew and flat setup were closed in release-5.
+Every failing item of release-6 stands in `signoff/pending` with its
+figure, cause and the attempts made. Release-5's misses of slew at tile 0's
+`scan_in` pins, port-register skew and flat shift hold at `scan_out`
+closed in release-6.
 
-* Top slew at two tile inputs, `u_tile_0/scan_in[1]` and `scan_in[0]`,
-  92.6 and 65.9 ps at SS against the 50 ps that the tile's views give each
-  data input: both pins lie on tile 0's west edge far below the band,
-  where no row lies, so their last buffers stand in the band. After
-  release-5 the views leave `scan_in` out of that limit (its setup is
-  timed in shift alone, with 4.28 ns to spare); no whole run has used it.
-* Top port-register skew, 63.2 ps at SS against 46.9 ps, at
-  `u_st_stream.read_copy[9]`, which the tree builder hung on a level-2 net
-  and the tree script's far-register step buffered from it, so it is
-  clocked 63 ps before the mean.
-* Flat timing across the hierarchy, shift hold at FF -2.04 ps at the
-  output port `scan_out[11]`, whose budget flat timing counts from a
-  tile's register; the top's sign-off passes shift hold at +6.84 ps.
-* `make signoff` took 5 h 10 min, over the 5 h goal.
+* Top `constrained`: the func-mode setup exception at the top's SI pins
+  also covered the chain hops from `core_clk` into 14 SI pins on
+  `fabric_clk`, which then had no crossing bound. After release-6 the
+  exception covers only paths within one clock; the sign-off of
+  release-6's database under it passes `constrained`, `exceptions` and
+  `slack`, but no whole run has used it, and the ECO stage reads it too.
+* Flat timing across the hierarchy, hold at FF -2.12 ps (func) and
+  -4.12 ps (shift) from the tiles' `acc_sum` outputs into
+  `u_final_add.held`, which the top's sign-off passes at +7.9 and +5.9
+  ps: the tile's view gives one clock-to-output delay per output, the
+  latest.
+* The top's record of figures is renewed from release-6's build under the
+  changed SDC; a whole run at the same flow must reproduce it.
+* Thin margins that passed: port-register skew 42.6 ps against 46.9 at
+  `u_st_stream.read_copy[9]`, and the tiles' clock pins 25.65 ps apart at
+  FF against 30.
 * Router work in the tile: AO221x1 is 2% of the tile's cells and lies
   under 26% of the router's second-pass violations (runs/closure_1.rst).
 
 ## Since release 1.0
 
-Run release-5 (runs/release_2.rst) is the latest whole `make signoff`
-from a clean clone, at commit 8200669; `make views` and
-`make views-check-bad` ran in the same clone. It holds these changes:
+Run release-6 (runs/release_3.rst) is the latest whole `make signoff`
+from a clean clone, at commit 1019e56, in 4 h 53 min; `make views` and
+`make views-check-bad` ran in the same clone. Release-5 (runs/release_2.rst)
+came before it. Together they hold these changes:
 
 * The top's ECO stage judges its own routed result: after the whole top is
   routed again and extracted, `flow/murrelet_pa/vt_swap.tcl` moves the
   cells of paths within 5 ps of setup from RVT to LVT, then from LVT to
-  SLVT, with no change to any wire. In release-5 it swapped 44 cells and
-  took the top from -30.6 ps to +5.1 ps of setup on its own extraction.
+  SLVT, with no change to any wire (release-6: -0.31 to +5.35 ps, 3 swaps).
 * The tree script's far-register step looks at the nets of every buffer
-  on the tree, the net repair's `wire*` and `max_length*` buffers too, and
-  counts only register clock pins: release-4's reset register at 241.8 ps
-  now has a buffer beside it, and every clock pin met the slew limit.
+  on the tree and counts only register clock pins, and since release-6
+  brings each such buffer within 24 ps, half the port-skew limit, of its
+  clock's mean arrival at placement: release-5's `read_copy[9]`, 63.2 ps
+  early at sign-off, was 42.6 ps early in release-6.
 * The tile's Liberty views are written with 50 ps at each data input
   (SS), the tiles' clock-pin transition of each corner at the clock pin,
-  a 50 ps limit at each data input and the tile's derate in each setup
-  and hold value (doc/integration.rst, section 2). Release-4's views read
-  a broadcast into tile 0 55 ps better than flat timing did; the top's
-  flow now sees such paths.
+  a 50 ps limit at each data input but `scan_in` and the tile's derate in
+  each setup and hold value (doc/integration.rst, section 2).
+* The top's SDC drops setup at the SI pins of its own scan flip-flops in
+  `func`, with the own check `make scan-enable` as its proof (every one
+  of the top's 2,430 scan flip-flops takes SE from `scan_en` through
+  buffers and an even number of inverters).
+* `scan_out` ports take a 30 ps shift hold margin in the global-route
+  repair and the ECO stage, since flat timing counts their budget from a
+  register about 9 ps later than the top does.
 
-Release-5's results: pa_tile `SIGNOFF PASS` (28), as in release-4.
-murrelet_pa `SIGNOFF FAIL` with 27 checks passed: setup and hold pass in
-every mode (+5.1 ps setup, +8.8 and +6.8 ps hold at FF), every clock pin
-meets the slew limit, and DRC, LVS and IR drop pass. It failed on the
-slew at two tile inputs (92.6 and 65.9 ps at `u_tile_0/scan_in[1:0]`,
-against the 50 ps that the new views give), the port-register skew of one
-register (63.2 ps at `u_st_stream.read_copy[9]`, against 46.9), a stale
-pending row and the record; after the rows and the record were renewed
-from the same build, slack and the record read PASS and clocks and
-electrical OPEN. Flat timing passed every setup and `func` hold and failed
-`shift` hold by 2.04 ps at `scan_out[11]`, a port whose budget flat timing
-counts from a tile's register. `make signoff` took 5 h 10 min, over the
-5 h goal. The views were built and read back.
+Release-6's results: pa_tile `SIGNOFF PASS` (28), as in release-4 and
+release-5. murrelet_pa `SIGNOFF FAIL` with 26 checks passed: setup and
+hold pass in every mode (+7.2 ps setup, +7.9 and +5.9 ps hold at FF), the
+port-register skew (42.6 ps) and every slew limit pass, and DRC, LVS and
+IR drop pass. It failed on two pending rows with nothing left under them
+(the slew and port-skew rows of release-5's misses), on `constrained`
+(the SI exception above took away the crossing bound of 14 chain hops
+between the clocks), and held the record open by its pending row. Flat
+timing passed every setup and missed hold at FF by 2.12 ps (func) and
+4.12 ps (shift) from the tiles' `acc_sum` outputs.
 
-After release-5: the top's SDC drops setup at the SI pins of its own scan
-flip-flops in `func`, with the new own check `make scan-enable` as its
-proof (every one of the top's 2,430 scan flip-flops takes SE from
-`scan_en` through buffers and an even number of inverters). No whole run
-has used it yet.
+After release-6: the SI exception covers only paths within one clock
+(`constraints/murrelet_pa.sdc`). Release-6's database signed off under it
+passes `constrained`, `exceptions` and `slack` (+7.2 ps setup, +5.9 ps
+hold); no whole run has used it. The record of the top's figures was
+written again from that build.
 
 ## Release notes
 

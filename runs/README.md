@@ -53,11 +53,15 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | top-clock-4 | murrelet_pa | release-4's placed top (3 threads), tree stage with the far-register step on the nets of every buffer of the tree; clock-pin slew at placement (M3) | - | - | - | - | - | - | - | release_2.rst |
 | views-50-1 | both | release-4's routed tile and top (2 and 3 threads): tile views at 50 ps input and 47/39/37 ps clock transition, input limits and the tile's derate; read-back; the top read with them | +5.9 at tile 0's ins_w_en (view; flat -11.19) | - | - | - | - | - | - | release_2.rst |
 | release-5 | both | make signoff from a clean clone of 8fdb18b, moved to 8200669 before the steps that read the changes: tile as release-4, SIGNOFF PASS (28); top on the new views with the swap step; whole sign-off runs; own checks; views | tile +15.0; top +5.1 | - | tile +4.8 (shift +2.8); top +8.8, shift +6.8 | 0 | 0 | tile 3,660 (52.12%) | tile 26,421; top 18,405 | release_2.rst |
+| top-clock-5 | murrelet_pa | release-5's placed top (2 threads), tree stage with far-register buffers brought within 12 ps and then 24 ps of their clock's mean; placement estimate | +2.5 after the tree's repair (24 ps form) | - | +5.0 | - | - | - | - | release_3.rst |
+| release-6 | both | make signoff from a clean clone of cf1a554, moved to 1019e56 before the top's flow: tile as release-4, SIGNOFF PASS (28); top with far-register balance and 30 ps scan_out margin, SIGNOFF FAIL (26) on two stale rows and constrained; own checks; views; 4 h 53 min | tile +15.0; top +7.2 | - | tile +4.8 (shift +2.8); top +7.9, shift +5.9 | 0 | 0 | tile 3,660 (52.12%) | tile 26,421; top 18,392 | release_3.rst |
+| sdc-si-1 | murrelet_pa | release-6's database, sign-off of constrained, exceptions and slack under the SI exception narrowed to paths within one clock (2 threads) | +7.2 | - | +5.9 shift | - | - | - | - | release_3.rst |
 
 Pictures: `pa_tile_placed.png` (release-4, cells coloured by unit),
 `pa_tile_routed.png` (release-4), `murrelet_pa_placed.png` (top-place-2)
-and `murrelet_pa_routed.png` (release-5 after its ECO stage). The whole
+and `murrelet_pa_routed.png` (release-6 after its ECO stage). The whole
 sign-off runs and the project's own checks on tile-eco-1 and top-route-1
 are in signoff_1.rst, those of the clean-clone runs in signoff_2.rst,
-signoff_3.rst, signoff_4.rst, release_1.rst and release_2.rst, whose sign-off
-excerpts are release_4_*.txt and release_5_*.txt.
+signoff_3.rst, signoff_4.rst, release_1.rst, release_2.rst and
+release_3.rst, whose sign-off excerpts are release_4_*.txt, release_5_*.txt
+and release_6_*.txt.
