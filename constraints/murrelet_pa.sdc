@@ -221,14 +221,19 @@ if {$mode eq "func"} {
 # some of the SI constraints in the cells' Liberty carry no condition on
 # SE; in release-5 the ECO stage met paths from tile 7's lockup latches
 # into band SI pins at -34 ps, half-cycle paths that carry data only in
-# shift.
+# shift. Only paths within one clock are dropped: a chain hop between the
+# two clocks keeps the bound that the clock crossings above give it, which
+# a false path would override; release-6 left 14 SI pins of u_ahb_regs
+# with no bound from core_clk when the exception named every SI pin.
 if {$mode eq "func" && ([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
-  set band_scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] \
-                          -filter "lib_pin_name == SI"]
-  # Flip-flops have SI pins only after the flow's scan swap.
-  if {[llength $band_scan_inputs] > 0} {
-    # a flip-flop samples SI only while scan_en is high, in shift at 10 ns
-    set_false_path -setup -to $band_scan_inputs
+  foreach clock_name {core_clk fabric_clk} {
+    set band_scan_inputs [get_pins -quiet -of_objects [all_registers -clock $clock_name -cells] \
+                            -filter "lib_pin_name == SI"]
+    # Flip-flops have SI pins only after the flow's scan swap.
+    if {[llength $band_scan_inputs] > 0} {
+      # a flip-flop samples SI only while scan_en is high, in shift at 10 ns
+      set_false_path -setup -from [get_clocks $clock_name] -to $band_scan_inputs
+    }
   }
 }
 
