@@ -253,24 +253,41 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # wire when the top is routed again below. An output port gets its buffer
 # between its driver and the port, with the larger margin that shift mode's
 # ports take (see below).
+# A path that starts at a tile's output takes a larger margin: the tile's
+# view gives each output one clock-to-output delay, the latest, so the top
+# reads hold from a tile output better than flat timing does. In release-6
+# the top passed hold from u_tile_2/acc_sum[17] into u_final_add.held[65]
+# at +7.9 ps (func) and +5.9 ps (shift), and flat timing missed it by 2.12
+# and 4.12 ps, 10.0 ps apart; 25 ps covers that gap, shift's 2 ps of
+# further uncertainty and the 10 ps that every endpoint keeps.
 set hold_margin      10.0
+set hold_tile_margin 25.0
 set hold_port_margin 30.0
 set hold_cell        BUFx2_ASAP7_75t_R
 
 proc eco_hold_rounds {mode} {
-  global hold_margin hold_port_margin hold_cell setup_margin
+  global hold_margin hold_tile_margin hold_port_margin hold_cell setup_margin
   set total 0
   for {set round 0} {$round < 4} {incr round} {
     # Path ends are gone once the netlist changes, so the pins are named first.
     set endpoints {}
+    set from_tiles 0
     foreach path [find_timing_paths -path_delay min -slack_max $hold_port_margin \
                     -group_path_count 1000 -endpoint_path_count 1] {
       set name [get_full_name [$path pin]]
       set slack [get_property $path slack]
-      if {$slack < $hold_margin || ($mode eq "shift" && [get_ports -quiet $name] ne "" && $slack < $hold_port_margin)} {
+      set margin $hold_margin
+      if {[string match {u_tile_*/*} [get_full_name [get_property $path startpoint]]]} {
+        set margin $hold_tile_margin
+      }
+      if {$slack < $margin || ($mode eq "shift" && [get_ports -quiet $name] ne "" && $slack < $hold_port_margin)} {
         lappend endpoints $name
+        if {$margin > $hold_margin && $slack >= $hold_margin} {
+          incr from_tiles
+        }
       }
     }
+    utl::info FLW 965 "eco: $mode hold round $round, $from_tiles endpoints under only the margin of paths from a tile's output"
     set inserted 0
     foreach name $endpoints {
       set pin [get_pins -quiet $name]
