@@ -136,8 +136,14 @@ constrained,exceptions,slack``) passed all three: 19 of 19 in
 constrained, setup +7.20 ps and hold +5.90 ps. The ECO stage reads the
 same SDC, so a whole run may repair differently.
 
-The record was written again from the build under the changed SDC, and
-the pending rows were updated; the run's own verdict above stands.
+The record was written again from the build under the changed SDC
+(``--only size,placement,exceptions,slack,constrained,routing,power
+--record``), the two stale rows were removed, and a check of the same
+build (``--only slack,clocks,electrical,constrained,exceptions,record``)
+passed all six: clocks 16 of 16, electrical 13 of 13, constrained 19 of
+19, record 8 of 8. The run's own verdict above stands. Since the ECO
+stage changed after the record, the record is held open by a pending row
+until the next whole run.
 
 6 Own checks
 ============

@@ -146,7 +146,8 @@ After release-6: the SI exception covers only paths within one clock
 (`constraints/murrelet_pa.sdc`). Release-6's database signed off under it
 passes `constrained`, `exceptions` and `slack` (+7.2 ps setup, +5.9 ps
 hold); no whole run has used it. The record of the top's figures was
-written again from that build. The ECO stage keeps 25 ps of hold margin,
+written again from that build, and a check of the same build then passed
+slack, clocks, electrical, constrained, exceptions and the record. The ECO stage keeps 25 ps of hold margin,
 against 10, at endpoints whose worst hold path starts at a tile output
 (`flow/murrelet_pa/eco.tcl`), for flat timing's acc_sum misses; no whole
 run has used it.
