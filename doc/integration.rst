@@ -297,7 +297,9 @@ top's SDC also drops setup at the SI pins of the top's own scan flip-flops
 in ``func``, since each takes SE from ``scan_en`` through buffers and an
 even number of inverters (``make scan-enable`` shows this on the top's
 final netlist), while some SI constraints of the cells' Liberty carry no
-condition on SE and so stay timed with ``scan_en`` held at 0.
+condition on SE and so stay timed with ``scan_en`` held at 0. Since
+release-6 it drops only paths within one clock: a chain hop between
+``core_clk`` and ``fabric_clk`` keeps the bound of its crossing.
 
 Clock gates are ASAP7 ``ICGx*`` cells behind the wrapper
 ``cell_clock_gate``, with SE on ``scan_en``, so every gate is open in

@@ -500,9 +500,10 @@ flip-flop, whose SE comes from ``scan_en``, so in func mode, with
 ``scan_en`` at 0, a value on ``scan_in`` reaches no register and no output;
 the check ``make scan-in-loads`` shows this on the tile's final netlist in
 every sign-off run. Setup at the SI pins of the top's own scan flip-flops
-is likewise timed in shift mode only: each takes SE from ``scan_en``
-through buffers and an even number of inverters, which ``make
-scan-enable`` shows on the top's final netlist.
+is likewise timed in shift mode only, on paths within one clock: each
+takes SE from ``scan_en`` through buffers and an even number of
+inverters, which ``make scan-enable`` shows on the top's final netlist. A
+chain hop between the two clocks keeps the bound of its clock crossing.
 
 11 Floorplan
 ============
