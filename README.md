@@ -9,7 +9,7 @@ dot products of one- to eight-bit two's-complement operands and is built to
 close at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C, with full scan and clock
 gating.
 
-![routed top level, run release-6](runs/murrelet_pa_routed.png)
+![routed top level, run release-7](runs/murrelet_pa_routed.png)
 
 ## Release 1.0
 
@@ -47,68 +47,69 @@ The RTL is frozen (plan 11.1), with the later changes listed there.
 
 ## Targets and results
 
-Each figure is from release-6, the latest whole run, and was signed off
-with `signoff run`, unless the row names an own check; release 1.0's
-figures are in runs/release_1.rst. `runs/release_6_pa_tile.txt` and
-`runs/release_6_murrelet_pa.txt` are excerpts of the two sign-off reports,
-and `runs/README.md` lists every run. The tile's figures equal release-4's.
+**Both levels are signed off in run release-7** (runs/release_4.rst): one
+`make signoff` from a clean clone at commit a3e32d5 gave `SIGNOFF PASS`
+for pa_tile (28 checks passed) and for murrelet_pa (30 checks passed), and
+every own check of the run passed, flat timing included. The top's figures
+rest on the typical-only SRAM model, so they are estimates.
 
-| Target | Limit | Measured in release-6 |
+Each figure is from release-7 and was signed off with `signoff run`,
+unless the row names an own check; release 1.0's figures are in
+runs/release_1.rst. `runs/release_7_pa_tile.txt` and
+`runs/release_7_murrelet_pa.txt` are excerpts of the two sign-off
+reports, and `runs/README.md` lists every run. The tile's figures equal
+release-4's.
+
+| Target | Limit | Measured in release-7 |
 |---|---|---|
 | Throughput, INT8 dot product of 64 terms per tile | at most 80 cycles | 72 cycles (bench run `test=workload`) |
 | Bench runs on RTL and on both netlists | all pass | RTL: 15 of 15 (tile), 16 of 16 (top); gate-level 24 of 24 at each level |
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 100% and 99.4% |
 | Mutants caught | 85% and 70% | tile 100% and 100%; top 100% and 100% |
 | Core clock at SS, 5% OCV, tile | no negative slack | setup +15.0 ps, hold +4.8 ps (func FF) and +2.8 ps (shift FF) |
-| Core clock at SS, 5% OCV, top | no negative slack | setup +7.2 ps; hold +7.9 ps (func FF) and +5.9 ps (shift FF) (estimate) |
+| Core clock at SS, 5% OCV, top | no negative slack | setup +9.18 ps; hold +7.81 ps (func FF) and +5.81 ps (shift FF) (estimate) |
 | Tile cells after synthesis | 48,000 | 25,000 |
 | Tile utilization after routing | 52% | 52.12% (own check) |
 | Die area (outline goal) | tile 7,414 to 7,460 um2; top 99,322 to 99,920 um2 | tile 7,451 um2; top 99,821 um2 |
-| SLVT share | at most 25% of cells | tile 0.87%, top 8.86% (own check) |
+| SLVT share | at most 25% of cells | tile 0.87%, top 8.84% (own check) |
 | Channels between tiles | at most 10 um | 9.906 to 9.954 um (own check) |
 | Static IR drop, tile and top | 0.5% and 2.5% | tile 0.397%; top 1.62% (VDD; VSS 1.50%) (estimate) |
 | Power at TT, workload | - | tile 4.33 mW; top 96.5 mW, of which 88.9 mW in the tiles and SRAMs (estimate) |
 | DRC and LVS | clean | tile clean; top clean |
 | Scan shift through every chain | all chains | 8 of 8 (tile), 16 of 16 (top) (own check) |
-| Clock-pin slew at TT | at most 60 ps | tile 32.1 ps; top 26.2 ps |
-| Skew between tiles' clock pins at FF | at most 30 ps (plan 12.2) | 25.65 ps (own check) |
-| Port-register skew | at most 5% of the period | tile 13.5 ps; top 42.6 ps at SS (limit 46.9 ps) |
-| Data slew | at most 320 ps; 50 ps at tile data inputs but `scan_in` (the tile's views) | tile met; top met, worst tile input 44.9 ps |
-| Flat timing across the hierarchy | no negative slack | func SS setup +8.54 ps; hold -2.12 ps (func FF) and -4.12 ps (shift FF), from tile outputs `acc_sum` into `u_final_add.held`; every link between tiles passes (own check) |
-| `make signoff` run time | 5 h | 4 h 53 min |
+| Clock-pin slew at TT | at most 60 ps | tile 32.1 ps; top 26.9 ps |
+| Skew between tiles' clock pins at FF | at most 30 ps (plan 12.2) | 26.47 ps (own check) |
+| Port-register skew | at most 5% of the period | tile 13.5 ps; top 42.0 ps at SS (limit 46.9 ps) |
+| Data slew | at most 320 ps; 50 ps at tile data inputs but `scan_in` (the tile's views) | tile met; top met, worst tile input 48.67 ps |
+| Flat timing across the hierarchy | no negative slack | func SS setup +9.18 ps; hold +4.77 ps (func FF) and +2.77 ps (shift FF); every link between tiles passes (own check) |
+| `make signoff` run time | 5 h | 5 h 25 min (missed; release-6: 4 h 53 min) |
 
 ## Open items
 
-Every failing item of release-6 stands in `signoff/pending` with its
-figure, cause and the attempts made. Release-5's misses of slew at tile 0's
-`scan_in` pins, port-register skew and flat shift hold at `scan_out`
-closed in release-6.
+`signoff/pending` is empty: nothing of release-7 failed.
 
-* Top `constrained`: the func-mode setup exception at the top's SI pins
-  also covered the chain hops from `core_clk` into 14 SI pins on
-  `fabric_clk`, which then had no crossing bound. After release-6 the
-  exception covers only paths within one clock; the sign-off of
-  release-6's database under it passes `constrained`, `exceptions` and
-  `slack`, but no whole run has used it, and the ECO stage reads it too.
-* Flat timing across the hierarchy, hold at FF -2.12 ps (func) and
-  -4.12 ps (shift) from the tiles' `acc_sum` outputs into
-  `u_final_add.held`, which the top's sign-off passes at +7.9 and +5.9
-  ps: the tile's view gives one clock-to-output delay per output, the
-  latest.
-* The top's record of figures is renewed from release-6's build under the
-  changed SDC; a whole run at the same flow must reproduce it.
-* Thin margins that passed: port-register skew 42.6 ps against 46.9 at
-  `u_st_stream.read_copy[9]`, and the tiles' clock pins 25.65 ps apart at
-  FF against 30.
+* The run took 5 h 25 min against the goal of 5 h. Its tile and its top
+  up to detailed routing gave the same figures as release-6, which took
+  4 h 53 min; the top's detailed route (58 against 48 min) and the ECO
+  stage's whole reroute (60 against 46 min) took longer.
+* The tile's view gives each output one clock-to-output delay, the
+  latest, so the top's sign-off reads hold from a tile output about
+  10 ps better than flat timing; the ECO stage's 25 ps margin at such
+  endpoints covers it, and flat timing is the check of it.
+* Thin margins that passed: port-register skew 42.0 ps against 46.9 at
+  `u_st_stream.read_copy[9]`; the tiles' clock pins 26.47 ps apart at FF
+  against 30; the worst tile data input's slew 48.67 ps against 50; flat
+  shift hold at FF +2.77 ps.
 * Router work in the tile: AO221x1 is 2% of the tile's cells and lies
   under 26% of the router's second-pass violations (runs/closure_1.rst).
 
 ## Since release 1.0
 
-Run release-6 (runs/release_3.rst) is the latest whole `make signoff`
-from a clean clone, at commit 1019e56, in 4 h 53 min; `make views` and
-`make views-check-bad` ran in the same clone. Release-5 (runs/release_2.rst)
-came before it. Together they hold these changes:
+Run release-7 (runs/release_4.rst) is the latest whole `make signoff`
+from a clean clone, at commit a3e32d5, in 5 h 25 min, and signed off both
+levels; `make views` and `make views-check-bad` ran in the same clone
+(runs/views_4.txt). Release-6 (runs/release_3.rst) and release-5
+(runs/release_2.rst) came before it. Together they hold these changes:
 
 * The top's ECO stage judges its own routed result: after the whole top is
   routed again and extracted, `flow/murrelet_pa/vt_swap.tcl` moves the
@@ -131,26 +132,20 @@ came before it. Together they hold these changes:
   repair and the ECO stage, since flat timing counts their budget from a
   register about 9 ps later than the top does.
 
-Release-6's results: pa_tile `SIGNOFF PASS` (28), as in release-4 and
-release-5. murrelet_pa `SIGNOFF FAIL` with 26 checks passed: setup and
-hold pass in every mode (+7.2 ps setup, +7.9 and +5.9 ps hold at FF), the
-port-register skew (42.6 ps) and every slew limit pass, and DRC, LVS and
-IR drop pass. It failed on two pending rows with nothing left under them
-(the slew and port-skew rows of release-5's misses), on `constrained`
-(the SI exception above took away the crossing bound of 14 chain hops
-between the clocks), and held the record open by its pending row. Flat
-timing passed every setup and missed hold at FF by 2.12 ps (func) and
-4.12 ps (shift) from the tiles' `acc_sum` outputs.
+* The top's SDC drops setup at its own SI pins in `func` only on paths
+  within one clock, so the chain hops between `core_clk` and
+  `fabric_clk` keep their crossing bound (release-6 failed `constrained`
+  on 14 of them).
+* The ECO stage keeps 25 ps of hold margin, against 10, at endpoints
+  whose worst hold path starts at a tile output
+  (`flow/murrelet_pa/eco.tcl`); release-6's flat hold misses from the
+  tiles' `acc_sum` outputs (-2.12 and -4.12 ps) read +4.77 and +2.77 ps
+  in release-7.
 
-After release-6: the SI exception covers only paths within one clock
-(`constraints/murrelet_pa.sdc`). Release-6's database signed off under it
-passes `constrained`, `exceptions` and `slack` (+7.2 ps setup, +5.9 ps
-hold); no whole run has used it. The record of the top's figures was
-written again from that build, and a check of the same build then passed
-slack, clocks, electrical, constrained, exceptions and the record. The ECO stage keeps 25 ps of hold margin,
-against 10, at endpoints whose worst hold path starts at a tile output
-(`flow/murrelet_pa/eco.tcl`), for flat timing's acc_sum misses; no whole
-run has used it.
+Release-6's results: pa_tile `SIGNOFF PASS` (28); murrelet_pa `SIGNOFF
+FAIL` with 26 checks passed, on two stale pending rows and `constrained`,
+and flat timing missed hold at FF from the tiles' `acc_sum` outputs.
+Release-7's results are in the table above.
 
 ## Release notes
 

@@ -56,12 +56,13 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | top-clock-5 | murrelet_pa | release-5's placed top (2 threads), tree stage with far-register buffers brought within 12 ps and then 24 ps of their clock's mean; placement estimate | +2.5 after the tree's repair (24 ps form) | - | +5.0 | - | - | - | - | release_3.rst |
 | release-6 | both | make signoff from a clean clone of cf1a554, moved to 1019e56 before the top's flow: tile as release-4, SIGNOFF PASS (28); top with far-register balance and 30 ps scan_out margin, SIGNOFF FAIL (26) on two stale rows and constrained; own checks; views; 4 h 53 min | tile +15.0; top +7.2 | - | tile +4.8 (shift +2.8); top +7.9, shift +5.9 | 0 | 0 | tile 3,660 (52.12%) | tile 26,421; top 18,392 | release_3.rst |
 | sdc-si-1 | murrelet_pa | release-6's database, sign-off of constrained, exceptions and slack under the SI exception narrowed to paths within one clock (2 threads) | +7.2 | - | +5.9 shift | - | - | - | - | release_3.rst |
+| release-7 | both | make signoff from a clean clone of da99a03, moved to a3e32d5 (pending only) before the top's sign-off: tile as release-4, SIGNOFF PASS (28); top with the narrowed SI exception and the ECO stage's 25 ps tile-output hold margin, SIGNOFF PASS (30); every own check passes (flat hold +4.77, shift +2.77); views; 5 h 25 min | tile +15.0; top +9.18 | - | tile +4.8 (shift +2.8); top +7.81, shift +5.81 | 0 | 0 | tile 3,660 (52.12%) | tile 26,421; top 18,454 | release_4.rst |
 
 Pictures: `pa_tile_placed.png` (release-4, cells coloured by unit),
 `pa_tile_routed.png` (release-4), `murrelet_pa_placed.png` (top-place-2)
-and `murrelet_pa_routed.png` (release-6 after its ECO stage). The whole
+and `murrelet_pa_routed.png` (release-7 after its ECO stage). The whole
 sign-off runs and the project's own checks on tile-eco-1 and top-route-1
 are in signoff_1.rst, those of the clean-clone runs in signoff_2.rst,
-signoff_3.rst, signoff_4.rst, release_1.rst, release_2.rst and
-release_3.rst, whose sign-off excerpts are release_4_*.txt, release_5_*.txt
-and release_6_*.txt.
+signoff_3.rst, signoff_4.rst, release_1.rst, release_2.rst,
+release_3.rst and release_4.rst, whose sign-off excerpts are
+release_4_*.txt, release_5_*.txt, release_6_*.txt and release_7_*.txt.
