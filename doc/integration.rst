@@ -475,16 +475,18 @@ Worst of the twelve channel links          +331.4 ps       +111.3 ps
 Scan links between tiles (``shift``)       +4,301.4 ps     +5,158.8 ps
 =========================================  ==============  =============
 
-In release-6 flat timing passed every setup (``func`` SS +8.54 ps) and
-every link, and missed hold at FF by 2.12 ps (``func``) and 4.12 ps
-(``shift``) on paths from the tiles' ``acc_sum`` outputs into
-``u_final_add.held``, which the top's sign-off passes at +7.9 and +5.9 ps
-(runs/release_3.rst). The view gives each output one clock-to-output
-delay, the latest, which is the limit named below; the ECO stage now
-keeps 25 ps of hold margin on paths from a tile's output (not yet in a
-whole run). In release-5 flat timing missed ``shift`` hold by 2.04 ps at
-the output port ``scan_out[11]``, whose budget flat timing counts from a
-tile's register; the 30 ps margin at ``scan_out`` closed it in release-6.
+In release-7 flat timing passed every setup (``func`` SS +9.18 ps),
+every link, and hold at FF at +4.77 ps (``func``) and +2.77 ps
+(``shift``) (runs/release_4.rst). In release-6 it missed hold at FF by
+2.12 ps (``func``) and 4.12 ps (``shift``) on paths from the tiles'
+``acc_sum`` outputs into ``u_final_add.held``, which the top's sign-off
+passed at +7.9 and +5.9 ps: the view gives each output one
+clock-to-output delay, the latest, which is the limit named below. The
+ECO stage now keeps 25 ps of hold margin on paths whose worst hold path
+starts at a tile's output, and closed them in release-7. In release-5
+flat timing missed ``shift`` hold by 2.04 ps at the output port
+``scan_out[11]``, whose budget flat timing counts from a tile's
+register; the 30 ps margin at ``scan_out`` closed it in release-6.
 In release-4:
 
 The worst path of the flat run in ``func`` at SS is -11.19 ps, from the
@@ -526,28 +528,29 @@ block flat.
 7.1 Open items
 --------------
 
-The tile is signed off (``SIGNOFF PASS`` with 28 checks in release-4,
-release-5 and release-6). The top is not. Its sign-off in release-6 ended
-``SIGNOFF FAIL`` with 26 checks passed, DRC, LVS, IR drop, setup, hold,
-slew and port-register skew among them. The project's own checks all
-passed except flat timing. Each miss stands in ``signoff/pending`` with
-its figure, as below (runs/release_3.rst).
+Both levels are signed off in release-7: one ``make signoff`` from a
+clean clone gave ``SIGNOFF PASS`` for the tile (28 checks, as in
+release-4 to release-6) and for the top (30 checks), and every own check
+passed (runs/release_4.rst). ``signoff/pending`` is empty. The top's
+figures rest on the typical-only SRAM model, so they are estimates.
+
+Release-6's two misses closed in release-7:
 
 ==================================  ==================================================================
-Item                                Figure in release-6
+Item                                Release-6, then release-7
 ==================================  ==================================================================
 Constrained, ``func``               14 SI pins of ``u_ahb_regs`` on ``fabric_clk`` with no crossing
-                                    bound from ``core_clk``, taken away by the setup exception at the
-                                    top's SI pins; narrowed to paths within one clock after the run
+                                    bound from ``core_clk``; 19 of 19 in release-7 with the setup
+                                    exception at the top's SI pins narrowed to paths within one clock
 Flat timing                         hold at FF -2.12 ps (``func``) and -4.12 ps (``shift``) from the
-                                    tiles' ``acc_sum`` outputs into ``u_final_add.held`` (section 6.3)
+                                    tiles' ``acc_sum`` outputs; +4.77 and +2.77 ps in release-7 with
+                                    the ECO stage's 25 ps tile-output margin (section 6.3)
 ==================================  ==================================================================
 
-The run's sign-off also failed on two pending rows under which nothing
-failed any more (release-5's slew at tile 0's ``scan_in`` pins and
-port-register skew, both met), and held the top's record of figures open
-by its pending row; the rows are removed and the record was written
-again from release-6's build under the narrowed exception.
+Margins that passed thinly in release-7: port-register skew 42.0 ps
+against 46.9 ps, the tiles' clock pins 26.47 ps apart at FF against 30,
+the worst tile data input's slew 48.67 ps against 50, and flat ``shift``
+hold +2.77 ps.
 
 7.2 Running sign-off
 --------------------
@@ -556,8 +559,9 @@ again from release-6's build under the narrowed exception.
 to GDS with their ECO stages, and runs ``signoff`` on both levels and the
 project's own checks: ``make scan-in-loads``, the scan shift simulation
 through every chain, the four-state simulation, flat timing, routed tile
-utilization, channel width, SLVT share and clock reports. Release-6 took
-4 h 53 min and ended with exit status 2 on the items above.
+utilization, channel width, SLVT share and clock reports. Release-7 took
+5 h 25 min, against a goal of 5 h, and ended with exit status 0
+(release-6: 4 h 53 min).
 ``make signoff-checks`` runs the same checks on an existing build. ``make
 views`` then builds the set of section 2 from the final databases. Only a
 run that gives ``SIGNOFF PASS`` at both levels, with every own check
