@@ -181,7 +181,7 @@ tile_views = rm -rf $(call tile_variant,$(1)) && \
   $(foreach corner,$(TILE_VIEW_CORNERS),$(call view_sdc,$(1),$(2),$(corner)) && $(call view_corner,$(1),$(2),$(corner)) &&) \
   python3 $(PROJECT_ROOT)/scripts/views/input_limit.py --limit $(TILE_INPUT_TRANSITION) --exempt 'scan_in*' \
     $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_variant,$(1))/pa_tile_$(corner).lib) && \
-  $(if $(filter 6_final,$(2)),$(call tile_derates,$(1),$(3)),true)
+  $(if $(filter 6_final,$(2)),$(call tile_derates,$(1),$(3)) && $(call tile_early,$(1),$(3)),true)
 
 # The routed tile's views take the tile's own derate into their setup and
 # hold values, from the tile timed flat on its netlist and SPEF under the
@@ -192,6 +192,21 @@ tile_derates = $(foreach corner,$(TILE_VIEW_CORNERS),python3 $(PROJECT_ROOT)/scr
     --netlist $(call tile_source,$(2))/6_final.v --spef $(call tile_source,$(2))/6_final.spef \
     --sdc $(call tile_variant,$(1))/6_final.$(corner).sdc \
     --log $(call tile_variant,$(1))/derate_checks_$(corner).log &&) true
+
+# The writer gives each output its latest clock-to-output only. Each
+# routed corner therefore gets an early companion whose output arcs are
+# moved to the earliest arrival of the tile timed flat. The view that
+# sign-off and the top's flow read at a corner keeps the plain name: the
+# latest arcs at slow, which binds setup, and the earliest at fast, which
+# binds hold. The other side of each corner goes beside it as
+# pa_tile_slow_early.lib and pa_tile_fast_late.lib.
+tile_early_arcs = python3 $(PROJECT_ROOT)/scripts/views/early_arcs.py --corner $(3) \
+    --liberty $(call tile_variant,$(1))/$(4) --output $(call tile_variant,$(1))/$(5) \
+    --netlist $(call tile_source,$(2))/6_final.v --spef $(call tile_source,$(2))/6_final.spef \
+    --sdc $(call tile_variant,$(1))/6_final.$(3).sdc --log $(call tile_variant,$(1))/early_arcs_$(3).log
+tile_early = $(call tile_early_arcs,$(1),$(2),slow,pa_tile_slow.lib,pa_tile_slow_early.lib) && \
+  mv $(call tile_variant,$(1))/pa_tile_fast.lib $(call tile_variant,$(1))/pa_tile_fast_late.lib && \
+  $(call tile_early_arcs,$(1),$(2),fast,pa_tile_fast_late.lib,pa_tile_fast.lib)
 
 .PHONY: pa_tile-views-placed pa_tile-views-cts pa_tile-views
 pa_tile-views-placed:

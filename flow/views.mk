@@ -27,11 +27,11 @@ views_setting = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 VIEWS_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-# $(call views_sdc,LEVEL,DATABASE,MODE[,SS MACRO LIBRARIES]): one mode's SDC,
-# written from the level's final database with both corners loaded
+# $(call views_sdc,LEVEL,DATABASE,MODE[,SS MACRO LIBRARIES,FF MACRO LIBRARIES]):
+# one mode's SDC, written from the level's final database with both corners loaded
 views_sdc = VIEWS_DATABASE=$(2) VIEWS_MODE=$(3) VIEWS_SDC=$(CURDIR)/constraints/$(1).sdc \
   VIEWS_LIBERTY_SS="$(call views_setting,WC_NLDM_LIB_FILES) $(4)" \
-  VIEWS_LIBERTY_FF="$(call views_setting,BC_NLDM_LIB_FILES) $(subst _SS.lib,_FF.lib,$(4))" \
+  VIEWS_LIBERTY_FF="$(call views_setting,BC_NLDM_LIB_FILES) $(5)" \
   VIEWS_SPEF_SS=$(VIEWS_FILES)/$(1)_SS.spef VIEWS_SPEF_FF=$(VIEWS_FILES)/$(1)_FF.spef \
   VIEWS_OUTPUT=$(VIEWS_FILES)/$(1)_$(3).sdc \
   openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit $(CURDIR)/scripts/views/sdc.tcl \
@@ -51,10 +51,13 @@ views_check = $(PYTHON) scripts/views/check.py --views $(VIEWS_FILES) \
 
 # The flow's views variant already writes the tile's abstract and each
 # corner's Liberty in a session of that corner alone, from the ECO
-# database and an SDC without set_driving_cell, and gives the Liberty views
-# their input limits and derated setup and hold values (flow/Makefile), so
-# those files are taken as they are once cmp shows that the variant holds
-# the ECO database.
+# database and an SDC without set_driving_cell, gives the Liberty views
+# their input limits and derated setup and hold values, and writes each
+# corner's early companion (flow/Makefile), so those files are taken as
+# they are once cmp shows that the variant holds the ECO database. The
+# variant names each corner's files by the view that sign-off reads there
+# (latest arcs at slow, earliest at fast); the hand-off names each by its
+# side.
 #
 # The ASAP7 platform has one set of extraction rules, which the flow's
 # final report applies to each level and sign-off applies at every corner,
@@ -66,8 +69,10 @@ views:
 	# tile
 	cmp $(VIEWS_TILE)/eco/6_final.odb $(VIEWS_TILE)/views/6_final.odb
 	cp $(VIEWS_TILE)/views/pa_tile.lef       $(VIEWS_FILES)/pa_tile.lef
-	cp $(VIEWS_TILE)/views/pa_tile_slow.lib  $(VIEWS_FILES)/pa_tile_SS.lib
-	cp $(VIEWS_TILE)/views/pa_tile_fast.lib  $(VIEWS_FILES)/pa_tile_FF.lib
+	cp $(VIEWS_TILE)/views/pa_tile_slow.lib       $(VIEWS_FILES)/pa_tile_SS_late.lib
+	cp $(VIEWS_TILE)/views/pa_tile_slow_early.lib $(VIEWS_FILES)/pa_tile_SS_early.lib
+	cp $(VIEWS_TILE)/views/pa_tile_fast_late.lib  $(VIEWS_FILES)/pa_tile_FF_late.lib
+	cp $(VIEWS_TILE)/views/pa_tile_fast.lib       $(VIEWS_FILES)/pa_tile_FF_early.lib
 	cp $(VIEWS_TILE)/eco/6_final.gds         $(VIEWS_FILES)/pa_tile.gds
 	cp $(VIEWS_TILE)/eco/6_final.v           $(VIEWS_FILES)/pa_tile.v
 	cp $(VIEWS_TILE)/eco/6_final.spef        $(VIEWS_FILES)/pa_tile_SS.spef
@@ -85,14 +90,16 @@ views:
 	# constraints of each mode
 	$(call views_sdc,pa_tile,$(VIEWS_TILE)/eco/6_final.odb,func)
 	$(call views_sdc,pa_tile,$(VIEWS_TILE)/eco/6_final.odb,shift)
-	$(call views_sdc,murrelet_pa,$(VIEWS_TOP)/eco/6_final.odb,func,$(VIEWS_SRAM_LIB) $(VIEWS_FILES)/pa_tile_SS.lib)
-	$(call views_sdc,murrelet_pa,$(VIEWS_TOP)/eco/6_final.odb,shift,$(VIEWS_SRAM_LIB) $(VIEWS_FILES)/pa_tile_SS.lib)
+	$(call views_sdc,murrelet_pa,$(VIEWS_TOP)/eco/6_final.odb,func,$(VIEWS_SRAM_LIB) $(VIEWS_FILES)/pa_tile_SS_late.lib,$(VIEWS_SRAM_LIB) $(VIEWS_FILES)/pa_tile_FF_early.lib)
+	$(call views_sdc,murrelet_pa,$(VIEWS_TOP)/eco/6_final.odb,shift,$(VIEWS_SRAM_LIB) $(VIEWS_FILES)/pa_tile_SS_late.lib,$(VIEWS_SRAM_LIB) $(VIEWS_FILES)/pa_tile_FF_early.lib)
 
 	# manifest
 	$(PYTHON) scripts/views/manifest.py --views $(VIEWS_FILES) --build $(VIEWS_BUILD) \
 	  --entry pa_tile.lef           "$(VIEWS_TILE_RESULTS)/views/pa_tile.lef, abstract of eco/6_final.odb" \
-	  --entry pa_tile_SS.lib        "$(VIEWS_TILE_RESULTS)/views/pa_tile_slow.lib, timing model of eco/6_final.odb at 50 ps input transition, with input limits and derated setup and hold" \
-	  --entry pa_tile_FF.lib        "$(VIEWS_TILE_RESULTS)/views/pa_tile_fast.lib, timing model of eco/6_final.odb, with input limits and derated setup and hold" \
+	  --entry pa_tile_SS_late.lib   "$(VIEWS_TILE_RESULTS)/views/pa_tile_slow.lib, timing model of eco/6_final.odb at 50 ps input transition, latest clock-to-output, with input limits and derated setup and hold" \
+	  --entry pa_tile_SS_early.lib  "$(VIEWS_TILE_RESULTS)/views/pa_tile_slow_early.lib, as pa_tile_SS_late.lib with the earliest clock-to-output of the tile timed flat" \
+	  --entry pa_tile_FF_late.lib   "$(VIEWS_TILE_RESULTS)/views/pa_tile_fast_late.lib, timing model of eco/6_final.odb, latest clock-to-output, with input limits and derated setup and hold" \
+	  --entry pa_tile_FF_early.lib  "$(VIEWS_TILE_RESULTS)/views/pa_tile_fast.lib, as pa_tile_FF_late.lib with the earliest clock-to-output of the tile timed flat" \
 	  --entry pa_tile.gds           "$(VIEWS_TILE_RESULTS)/eco/6_final.gds" \
 	  --entry pa_tile.v             "$(VIEWS_TILE_RESULTS)/eco/6_final.v" \
 	  --entry pa_tile_SS.spef       "$(VIEWS_TILE_RESULTS)/eco/6_final.spef, extraction of eco/6_final.odb" \

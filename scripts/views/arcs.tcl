@@ -28,6 +28,20 @@ proc worst_path {args} {
   return [list [format %.3f $slack] [format %.3f $delay]]
 }
 
+# Arrival at an output on one edge, the latest or the earliest, or none
+proc edge_arrival {port edge delay} {
+  set paths [find_timing_paths -${edge}_to $port -path_delay $delay]
+  if {$paths eq {}} {
+    return none
+  }
+  set path [lindex $paths 0]
+  if {abs([get_property $path slack]) > 1e20} {
+    return none
+  }
+  set points [get_property $path points]
+  return [format %.3f [get_property [lindex $points end] arrival]]
+}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -72,6 +86,9 @@ foreach pass {derated nominal} {
     set setup [worst_path -to $port -path_delay max]
     set hold [worst_path -to $port -path_delay min]
     result port $pass [get_full_name $port] output {*}$setup {*}$hold
+    foreach edge {rise fall} {
+      result edge $pass [get_full_name $port] $edge [edge_arrival $port $edge max] [edge_arrival $port $edge min]
+    }
   }
 }
 

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# bad_inputs.py : the views check on two broken views
+# bad_inputs.py : the views check on three broken views
 # ============================================================================
 
 import argparse
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -18,8 +19,9 @@ REMOVED_NET = r"sh_east_out\[0\]"
 
 
 def arguments():
-    parser = argparse.ArgumentParser(description="Run the views check on a LEF without one pin and a SPEF "
-                                                 "without one net; pass only when both are rejected.")
+    parser = argparse.ArgumentParser(description="Run the views check on a LEF without one pin, a SPEF "
+                                                 "without one net and an FF early view that carries the "
+                                                 "latest clock-to-output; pass only when each is rejected.")
     parser.add_argument("--views", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("check", nargs=argparse.REMAINDER, help="-- and the check's command")
@@ -58,11 +60,13 @@ def main():
 
     lef_without_pin(views / "pa_tile.lef", out / "pa_tile.lef")
     spef_without_net(views / "murrelet_pa_SS.spef", out / "murrelet_pa_SS.spef")
+    shutil.copyfile(views / "pa_tile_FF_late.lib", out / "pa_tile_FF_early.lib")
 
     # case, replaced file, line that the check must print
     cases = (
         ("lef", "pa_tile.lef", rf"missing pa_tile_lef: {re.escape(REMOVED_PIN)}$"),
         ("spef", "murrelet_pa_SS.spef", r"SS unannotated loaded driver: u_tile_0/sh_east_out$"),
+        ("hold", "pa_tile_FF_early.lib", r"arcs FF early derated clock to output, earliest .* over .*FAIL$"),
     )
     failures = 0
     for case, name, expected in cases:

@@ -19,13 +19,18 @@ SRAM_LEF = FLOW_HOME / "platforms/asap7/lef/fakeram_256x64.lef"
 SRAM_LIBERTY = FLOW_HOME / "platforms/asap7/lib/NLDM/fakeram_256x64.lib"
 
 CORNERS = {"SS": "WC_NLDM_LIB_FILES", "FF": "BC_NLDM_LIB_FILES"}
+SIDES = ("late", "early")
 MODES = ("func", "shift")
 MACROS = {"pa_tile": 8, "fakeram_256x64": 9}
+
+# Liberty cells of each macro in the read-back: the SRAM's view at each
+# corner, and the tile's early and late views at each corner
+LIBERTY_CELLS = {"pa_tile": 4, "fakeram_256x64": 2}
 
 VIEWS = (
     ["pa_tile.lef", "pa_tile.gds", "pa_tile.v", "murrelet_pa.lef", "murrelet_pa.gds", "murrelet_pa.v"]
     + [f"{level}_{corner}.spef" for level in ("pa_tile", "murrelet_pa") for corner in CORNERS]
-    + [f"pa_tile_{corner}.lib" for corner in CORNERS]
+    + [f"pa_tile_{corner}_{side}.lib" for corner in CORNERS for side in SIDES]
     + [f"{level}_{mode}.sdc" for level in ("pa_tile", "murrelet_pa") for mode in MODES]
 )
 
@@ -228,9 +233,11 @@ def readback_job(files, settings, out, timeout):
         "READBACK_NETLIST": str(files["murrelet_pa.v"]),
         "READBACK_SDC": " ".join(str(files[f"murrelet_pa_{mode}.sdc"]) for mode in MODES),
     }
+    environment["READBACK_CELLS"] = " ".join(f"{name} {count}" for name, count in LIBERTY_CELLS.items())
     for corner, variable in CORNERS.items():
-        environment[f"READBACK_LIBERTY_{corner}"] = " ".join(
-            settings[variable] + [str(SRAM_LIBERTY), str(files[f"pa_tile_{corner}.lib"])])
+        environment[f"READBACK_LIBERTY_{corner}"] = " ".join(settings[variable] + [str(SRAM_LIBERTY)])
+        for side in SIDES:
+            environment[f"READBACK_TILE_{corner}_{side.upper()}"] = str(files[f"pa_tile_{corner}_{side}.lib"])
         environment[f"READBACK_SPEF_{corner}"] = str(files[f"murrelet_pa_{corner}.spef"])
     script = Path(__file__).resolve().with_name("readback.tcl")
     return openroad(script), environment, out / "readback.log", timeout
@@ -361,14 +368,15 @@ def arcs_jobs(files, settings, options, out):
             "ARCS_SDC": str(require_file(written_from[corner], "model SDC")),
             "ARCS_HANDOFF_SDC": " ".join(str(files[f"pa_tile_{mode}.sdc"]) for mode in MODES),
         }, out / f"flat_{corner}.log", options.timeout)
-        jobs[("model", corner)] = (sta(script), {
-            "ARCS_LIBERTY": str(files[f"pa_tile_{corner}.lib"]),
-            "ARCS_NETLIST": str(wrapper),
-            "ARCS_TOP": "pa_tile_model",
-            "ARCS_SPEF": "",
-            "ARCS_SDC": str(sdc),
-            "ARCS_HANDOFF_SDC": "",
-        }, out / f"model_{corner}.log", options.timeout)
+        for side in SIDES:
+            jobs[("model", corner, side)] = (sta(script), {
+                "ARCS_LIBERTY": str(files[f"pa_tile_{corner}_{side}.lib"]),
+                "ARCS_NETLIST": str(wrapper),
+                "ARCS_TOP": "pa_tile_model",
+                "ARCS_SPEF": "",
+                "ARCS_SDC": str(sdc),
+                "ARCS_HANDOFF_SDC": "",
+            }, out / f"model_{corner}_{side}.log", options.timeout)
     return jobs
 
 
@@ -429,20 +437,21 @@ def port_figures(results):
     return figures
 
 
-# Each family: (direction, side, judged, label). A difference is the
-# model's slack less the flat slack, so a positive figure is the model's
-# optimism. The model writer keeps one delay for each clock-to-output arc,
-# the latest, so the earliest arrivals are reported but not judged; flat
-# timing of the top covers them. It also sets the SDC's derates aside, and
-# the flow then adds the tile's own derate to each input's setup and hold
-# values, while a top derates the delay arcs itself. The views are
-# therefore judged in the derated pass, as a top reads them, and the
-# nominal pass is reported.
+# Each family: (direction, check, view sides that carry it, label). A
+# difference is the model's slack less the flat slack, so a positive figure
+# is the model's optimism. A view carries one clock-to-output delay for each
+# output: the late view the latest, for setup, and the early view the
+# earliest, for hold. The other side of each view is reported but not
+# judged, and flat timing of the top covers it. The model writer also sets
+# the SDC's derates aside, and the flow then adds the tile's own derate to
+# each input's setup and hold values, while a top derates the delay arcs
+# itself. The views are therefore judged in the derated pass, as a top
+# reads them, and the nominal pass is reported.
 FAMILIES = (
-    ("input", "setup", True, "input setup against core_clk"),
-    ("input", "hold", True, "input hold against core_clk"),
-    ("output", "setup", True, "clock to output, latest"),
-    ("output", "hold", False, "clock to output, earliest"),
+    ("input", "setup", ("late", "early"), "input setup against core_clk"),
+    ("input", "hold", ("late", "early"), "input hold against core_clk"),
+    ("output", "setup", ("late",), "clock to output, latest"),
+    ("output", "hold", ("early",), "clock to output, earliest"),
 )
 
 # Tolerance of each port: 1 ps, 1% of the path's delay from its startpoint,
@@ -455,27 +464,19 @@ FIXED_TOLERANCE = 1.0
 RELATIVE_TOLERANCE = 0.01
 
 
-def judge_arcs(corner, flat, model, wires):
+def judge_arcs(corner, side, flat, model, wires):
     failures = 0
     flat_figures = port_figures(flat[0])
     model_figures = port_figures(model[0])
+    label_view = f"{corner} {side:5}"
     if not flat_figures or set(flat_figures) != set(model_figures):
-        print(f"  arcs {corner}    flat and model sessions time different ports  FAIL")
+        print(f"  arcs {label_view} flat and model sessions time different ports  FAIL")
         return 1
-    annotation = [values for key, values in flat[0] if key == "unannotated"]
-    if len(annotation) != 1 or annotation[0] != ["0", "0"]:
-        print(f"  arcs {corner}    tile SPEF: drivers without parasitics {annotation}  FAIL")
-        failures += 1
-    else:
-        print(f"  arcs {corner}    tile SPEF: every loaded driver annotated              PASS")
-    read = [values[0] for key, values in flat[0] if key == "sdc_read"]
-    verdict = "PASS" if read == [f"pa_tile_{mode}.sdc" for mode in MODES] else "FAIL"
-    failures += verdict == "FAIL"
-    print(f"  arcs {corner}    tile SDC of each mode read: {', '.join(read) or 'none'}  {verdict}")
 
     for run in ("nominal", "derated"):
-        for direction, side, judged, label in FAMILIES:
-            index = 1 if side == "setup" else 3
+        for direction, check, sides, label in FAMILIES:
+            judged = side in sides
+            index = 1 if check == "setup" else 3
             worst = None
             unmatched = []
             over = []
@@ -513,7 +514,23 @@ def judge_arcs(corner, flat, model, wires):
                 verdict = "note"
             if unmatched:
                 line += f", {len(unmatched)} timed on one side only ({', '.join(unmatched[:4])})"
-            print(f"  arcs {corner}    {run:7} {label:30} {line}  {verdict}")
+            print(f"  arcs {label_view} {run:7} {label:30} {line}  {verdict}")
+    return failures
+
+
+def judge_flat(corner, flat):
+    """The tile's own session at a corner: annotation and the handed-off SDCs."""
+    failures = 0
+    annotation = [values for key, values in flat[0] if key == "unannotated"]
+    if len(annotation) != 1 or annotation[0] != ["0", "0"]:
+        print(f"  arcs {corner}    tile SPEF: drivers without parasitics {annotation}  FAIL")
+        failures += 1
+    else:
+        print(f"  arcs {corner}    tile SPEF: every loaded driver annotated              PASS")
+    read = [values[0] for key, values in flat[0] if key == "sdc_read"]
+    verdict = "PASS" if read == [f"pa_tile_{mode}.sdc" for mode in MODES] else "FAIL"
+    failures += verdict == "FAIL"
+    print(f"  arcs {corner}    tile SDC of each mode read: {', '.join(read) or 'none'}  {verdict}")
     return failures
 
 
@@ -620,15 +637,21 @@ def main():
     if "readback" in outcome:
         failures += judge_readback(outcome["readback"])
     for corner in CORNERS:
-        flat, model = outcome.get(("flat", corner)), outcome.get(("model", corner))
-        if flat is None or model is None:
+        flat = outcome.get(("flat", corner))
+        if flat is None:
             continue
-        failures += report_messages(f"arcs {corner}", {**flat[1], **model[1]}, flat[2] + model[2])
-        try:
-            failures += judge_arcs(corner, flat, model, wires)
-        except CheckError as error:
-            print(f"  arcs {corner}    ERROR {error}")
-            failures += 1
+        failures += report_messages(f"arcs {corner}", flat[1], flat[2])
+        failures += judge_flat(corner, flat)
+        for side in SIDES:
+            model = outcome.get(("model", corner, side))
+            if model is None:
+                continue
+            failures += report_messages(f"arcs {corner} {side}", model[1], model[2])
+            try:
+                failures += judge_arcs(corner, side, flat, model, wires)
+            except CheckError as error:
+                print(f"  arcs {corner} {side} ERROR {error}")
+                failures += 1
 
     print(f"{NAME}: logs in {out}")
     if failures:

@@ -32,6 +32,9 @@ TIMING_TYPE = re.compile(r"^\s*timing_type : (\w+);\s*$")
 CONSTRAINT = re.compile(r"^\s*(rise|fall)_constraint\((\w+)\)\s*\{\s*$")
 VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);\s*)$')
 KINDS = {"setup_rising": "setup", "hold_rising": "hold"}
+HEADER = re.compile(r'^(\s*comment\s*:\s*)"([^"]*)";\s*$')
+GENERATOR = ("timing model of OpenROAD's write_timing_model, setup and hold values raised by "
+             "scripts/views/derate_checks.py for the tile's derates")
 
 
 class DerateError(Exception):
@@ -133,7 +136,12 @@ def apply(text, deltas):
     pin = kind = edge = None
     applied = {}
     clipped = 0
+    headers = 0
     for line in text.splitlines(keepends=True):
+        match = HEADER.match(line)
+        if match:
+            line = f'{match.group(1)}"{"; ".join(filter(None, (match.group(2), GENERATOR)))}";\n'
+            headers += 1
         match = PIN.match(line)
         if match:
             pin, kind, edge = match.group(1), None, None
@@ -163,6 +171,8 @@ def apply(text, deltas):
             applied.setdefault(pin, set()).add((kind, edge))
             edge = None
         out.append(line)
+    if headers != 1:
+        raise DerateError(f"the view holds {headers} comment lines, 1 expected for the generator's name")
     for port, kinds in deltas.items():
         wanted = {(kind, edge) for kind in kinds for edge in ("rise", "fall")}
         if applied.get(port, set()) != wanted:

@@ -17,11 +17,15 @@ foreach lef $::env(READBACK_LEFS) {
   read_lef $lef
 }
 
+# The tile's late view gives the latest delays at each corner and its
+# early view the earliest, as a chip would read them.
 define_corners SS FF
 foreach corner {SS FF} {
   foreach library $::env(READBACK_LIBERTY_$corner) {
     read_liberty -corner $corner $library
   }
+  read_liberty -corner $corner -max $::env(READBACK_TILE_${corner}_LATE)
+  read_liberty -corner $corner -min $::env(READBACK_TILE_${corner}_EARLY)
 }
 
 # ----------------------------------------------------------------------------
@@ -56,9 +60,9 @@ result liberty_cells $missing_liberty
 # Pins of each macro
 # ----------------------------------------------------------------------------
 
-# Every signal pin of a macro's LEF must be a port of its Liberty cell at
-# each corner, and the reverse. Both corners' files of a macro name one
-# library, so its cells are told apart by count alone. The model writer
+# Every signal pin of a macro's LEF must be a port of each of its Liberty
+# cells, and the reverse. Every file of a macro names one library, so its
+# cells are told apart by count alone. The model writer
 # gives the tile's supplies plain input pins, which are left out.
 proc master_terms {master supply} {
   set names {}
@@ -111,7 +115,7 @@ foreach name [dict keys $masters] {
   set lef [master_terms $master 0]
   set supplies [master_terms $master 1]
   set cells [get_lib_cells -quiet */$name]
-  set missing [expr {[llength $cells] == 2 ? 0 : 1}]
+  set missing [expr {[llength $cells] == [dict get $::env(READBACK_CELLS) $name] ? 0 : 1}]
   foreach cell $cells {
     set liberty [liberty_ports $cell $supplies]
     incr missing [compare_names ${name}_liberty $lef $liberty]
