@@ -155,7 +155,8 @@ flat-timing:
 	$(PYTHON) scripts/signoff_checks/flat_timing.py \
 	  --top-netlist $(SO_TOP)/layout/final.v --tile-netlist $(SO_TILE)/layout/final.v \
 	  --top-spef-ss $(SO_TOP)/parasitics/SS.spef --top-spef-ff $(SO_TOP)/parasitics/FF.spef \
-	  --tile-spef-ss $(SO_TILE)/parasitics/SS.spef --tile-spef-ff $(SO_TILE)/parasitics/FF.spef
+	  --tile-spef-ss $(SO_TILE)/parasitics/SS.spef --tile-spef-ff $(SO_TILE)/parasitics/FF.spef \
+	  --tile-liberty-ss $(TILE_VIEWS)/pa_tile_slow.lib --tile-liberty-ff $(TILE_VIEWS)/pa_tile_fast.lib --jobs 4
 
 # The proof behind the top's functional-mode exception at the tiles'
 # scan_in pins, read from the netlist that sign-off extracted from the tile

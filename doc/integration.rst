@@ -39,7 +39,9 @@ levels. The set is listed below.
 Level          View                         Contents
 =============  ===========================  =================================================
 pa_tile        LEF abstract                 outline, signal pins, M6 supply pins, blockages
-pa_tile        Liberty, SS and FF           timing of the routed tile after its ECO stage
+pa_tile        Liberty, SS and FF, late     routed tile after its ECO stage, latest
+                                            clock-to-output
+pa_tile        Liberty, SS and FF, early    the same with the earliest clock-to-output
 pa_tile        GDS                          routed tile
 pa_tile        netlist                      final Verilog netlist
 pa_tile        SPEF, SS and FF              extracted parasitics of the routed tile
@@ -88,6 +90,45 @@ neither, and its top timed the path from ``u_bcast_3.ins_w_en`` into tile
 0 at +43.7 ps, where flat timing read -11.19 ps. On release-4's routed top,
 the trial's SS view reads that input at -4.2 ps. The rest of the gap is
 the pin's own transition, about 180 ps there, which the new limit bars.
+
+The writer gives each output one clock-to-output delay, the latest, so
+its view is true for setup only. Each corner therefore gets an early
+companion, written by ``scripts/views/early_arcs.py`` from the late view.
+It times the tile flat on its netlist and SPEF under the same SDC, without
+derates as the writer does, and moves each output's ``cell_rise`` and
+``cell_fall`` tables by the earliest arrival at that output on that edge
+less the latest. Transitions and input checks stay as they are, since the
+same cell drives each output on both paths. Each view's ``comment`` line
+names the scripts that wrote its values. The files of each corner are used
+as follows.
+
+============  ==============================  ============================================
+Corner        Late view                       Early view
+============  ==============================  ============================================
+SS            sign-off, the top's flow        hand-off only (``read_liberty -min``)
+FF            hand-off only                   sign-off, the top's flow
+============  ==============================  ============================================
+
+Sign-off and the top's flow read one view of the tile at each corner. At SS
+they read the late view, because setup binds there, and at FF the early
+view, because hold binds there. Hold at SS and setup at FF are then read
+from a view that carries the other side, so flat timing (section 6.3) is
+the check of those two. A chip that reads both files of a corner, the late
+one with ``-max`` and the early one with ``-min``, gets both sides from the
+views. In the flow's folder the sign-off view of each corner keeps the
+plain name (``pa_tile_slow.lib``, ``pa_tile_fast.lib``), and its
+companion is ``pa_tile_slow_early.lib`` or ``pa_tile_fast_late.lib``.
+The views of the placed tile and of its tree, which serve the top's
+synthesis and early checks, have only the late arcs.
+
+The read-back of ``make views`` compares every port of each of the four
+views with the tile timed flat, derated as a top reads them, on the side
+that the view carries: input setup and hold in all four, the latest
+clock-to-output in the late views and the earliest in the early ones. The
+tolerance of a port is 1 ps, 1% of the path's delay from its startpoint,
+and for an output the resistance of its net in the tile times its SDC
+load, which the view's tables leave out. ``make views-check-bad`` shows it
+fail on an FF early view that carries the latest arcs.
 
 The kit gives no layout for ``fakeram_256x64``, so the top GDS holds each
 SRAM as an empty cell. The chip merges the layout of the SRAM that replaces
@@ -480,10 +521,11 @@ every link, and hold at FF at +4.77 ps (``func``) and +2.77 ps
 (``shift``) (runs/release_4.rst). In release-6 it missed hold at FF by
 2.12 ps (``func``) and 4.12 ps (``shift``) on paths from the tiles'
 ``acc_sum`` outputs into ``u_final_add.held``, which the top's sign-off
-passed at +7.9 and +5.9 ps: the view gives each output one
-clock-to-output delay, the latest, which is the limit named below. The
-ECO stage now keeps 25 ps of hold margin on paths whose worst hold path
-starts at a tile's output, and closed them in release-7. In release-5
+passed at +7.9 and +5.9 ps, because the view then gave each output only
+its latest clock-to-output. Release-7's ECO stage kept 25 ps of hold
+margin on paths whose worst hold path starts at a tile's output, and closed
+them. The FF view now carries the earliest arcs (section 2), and the ECO
+stage keeps 12 ps there. In release-5
 flat timing missed ``shift`` hold by 2.04 ps at the output port
 ``scan_out[11]``, whose budget flat timing counts from a tile's
 register; the 30 ps margin at ``scan_out`` closed it in release-6.
@@ -506,10 +548,11 @@ hold and latest clock-to-output arcs agreed with the tile timed flat on its
 netlist and SPEF within the check's tolerance at every port (at most 1.22
 ps apart, against tolerances of 2.85 to 5.80 ps). Beyond that:
 
-* The views give only the latest clock-to-output delay. The earliest
-  arrival at ``sh_east_out`` is 77.1 ps (SS) and 39.4 ps (FF) sooner, so
-  hold at the neighbouring tile's ``sh_west_in`` timed by the view is
-  optimistic by that much. This limit stands.
+* Release-4's views gave only the latest clock-to-output delay. The
+  earliest arrival at ``sh_east_out`` is 77.1 ps (SS) and 39.4 ps (FF)
+  sooner, so hold at the neighbouring tile's ``sh_west_in`` timed by the
+  view was optimistic by that much. The early views of section 2 carry
+  it.
 * The top derates the views' delay arcs but not their setup and hold
   values, so in release-4 input checks of a tile timed by the view were
   optimistic by up to 37.4 ps (setup) and 33.4 ps (hold) at SS, and 22.5
@@ -518,9 +561,18 @@ ps apart, against tolerances of 2.85 to 5.80 ps). Beyond that:
   then judges the derated pass: the input checks agree with the derated
   flat timing to 0.00 ps, and the latest clock-to-output arcs to 1.28 ps.
 
-A chip that times the block by the views alone must add the earliest
-clock-to-output figures as hold margin at the tile ports, or time the
-block flat.
+Flat timing also reads the top on the tile's sign-off view at each corner
+and compares it with the flat reading at the 100 worst top endpoints behind
+the tiles' outputs, on the side that the view carries: hold at FF and setup
+at SS, in both modes. The tolerance at an endpoint is 1 ps and 1% of the
+arrival there. On release-7's build with early views written by this
+generator (trial early-views-1, runs/early_views_1.rst), the view read
+hold at FF at most 1.49 ps kinder than flat timing (tolerance 4.10 ps, at
+``u_final_add.held[64]``), where release-7's late FF view was up to 10.57
+ps kinder. The ECO stage's margin of 12 ps at such endpoints is the 10 ps
+of every endpoint and 2 ps for that difference. A chip that reads both
+views of each corner with ``-min`` and ``-max`` needs no further margin at
+the tile's ports.
 
 7 Open items and sign-off
 =========================
@@ -557,9 +609,10 @@ hold +2.77 ps.
 
 ``make signoff`` cleans the build, takes the tile and then the top from RTL
 to GDS with their ECO stages, and runs ``signoff`` on both levels and the
-project's own checks: ``make scan-in-loads``, the scan shift simulation
-through every chain, the four-state simulation, flat timing, routed tile
-utilization, channel width, SLVT share and clock reports. Release-7 took
+project's own checks: ``make scan-in-loads``, ``make scan-enable``, the
+scan shift simulation through every chain, the four-state simulation, flat
+timing, routed tile utilization, channel width, SLVT share and clock
+reports. Release-7 took
 5 h 25 min, against a goal of 5 h, and ended with exit status 0
 (release-6: 4 h 53 min).
 ``make signoff-checks`` runs the same checks on an existing build. ``make

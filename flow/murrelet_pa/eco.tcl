@@ -253,15 +253,14 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # wire when the top is routed again below. An output port gets its buffer
 # between its driver and the port, with the larger margin that shift mode's
 # ports take (see below).
-# A path that starts at a tile's output takes a larger margin: the tile's
-# view gives each output one clock-to-output delay, the latest, so the top
-# reads hold from a tile output better than flat timing does. In release-6
-# the top passed hold from u_tile_2/acc_sum[17] into u_final_add.held[65]
-# at +7.9 ps (func) and +5.9 ps (shift), and flat timing missed it by 2.12
-# and 4.12 ps, 10.0 ps apart; 25 ps covers that gap, shift's 2 ps of
-# further uncertainty and the 10 ps that every endpoint keeps.
+# A path that starts at a tile's output takes 2 ps more. The top reads hold
+# there from the tile's early FF view, which on release-7's routed tile and
+# top agreed with flat timing within 1.49 ps at every such endpoint under
+# 50 ps, the view being the kinder by that much at u_final_add.held[64].
+# The latest-only view that release-7 read was up to 10.6 ps kinder and
+# took 25 ps here.
 set hold_margin      10.0
-set hold_tile_margin 25.0
+set hold_tile_margin 12.0
 set hold_port_margin 30.0
 set hold_cell        BUFx2_ASAP7_75t_R
 

@@ -15,6 +15,22 @@ CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
 SLACK_LIMIT = 0.0
 
+# Endpoints behind the tiles' outputs that both readings list, by slack
+# under these limits in ps (hold, setup). Setup in shift has over 4 ns.
+ENDPOINT_LIMITS = {"func": "100 400", "shift": "100 6000"}
+
+# The side that each corner's sign-off view carries: the FF view holds the
+# earliest clock-to-output, which binds hold, and the SS view the latest,
+# which binds setup. The other side at each corner is judged by flat timing
+# alone.
+VIEW_SIDES = {"FF": "min", "SS": "max"}
+COMPARED = 100
+
+# Tolerance at an endpoint, as the views' read-back gives it for a tile
+# output: 1 ps and 1% of the arrival at the endpoint
+FIXED_TOLERANCE = 1.0
+RELATIVE_TOLERANCE = 0.01
+
 
 def arguments():
     parser = argparse.ArgumentParser(description="Flat timing of murrelet_pa with its eight tiles.")
@@ -23,6 +39,8 @@ def arguments():
     for corner in CORNERS:
         parser.add_argument(f"--top-spef-{corner.lower()}")
         parser.add_argument(f"--tile-spef-{corner.lower()}")
+        parser.add_argument(f"--tile-liberty-{corner.lower()}", required=True,
+                            help=f"the tile's Liberty view that sign-off reads at {corner}")
     parser.add_argument("--no-parasitics", action="store_true",
                         help="time without SPEF, for netlists that have no extraction yet")
     parser.add_argument("--sdc", default=str(PROJECT_ROOT / "constraints/murrelet_pa.sdc"))
@@ -38,6 +56,7 @@ def arguments():
 
 def session_jobs(options, out):
     script = Path(__file__).resolve().with_suffix(".tcl")
+    view_script = Path(__file__).resolve().with_name("view_timing.tcl")
     netlists = {
         "FLAT_TOP_NETLIST": str(require_file(options.top_netlist, "top netlist")),
         "FLAT_TILE_NETLIST": str(require_file(options.tile_netlist, "tile netlist")),
@@ -58,6 +77,7 @@ def session_jobs(options, out):
             tile_spef = str(require_spef(tile_spef, f"{corner} tile SPEF"))
 
         libraries = mended_libraries(flow_libraries(corner), out / "liberty")
+        tile_liberty = str(require_file(getattr(options, f"tile_liberty_{corner.lower()}"), f"{corner} tile view"))
         for mode in MODES:
             settings = dict(netlists)
             settings.update({
@@ -65,9 +85,14 @@ def session_jobs(options, out):
                 "FLAT_TOP_SPEF": top_spef,
                 "FLAT_TILE_SPEF": tile_spef,
                 "FLAT_MODE": mode,
+                "FLAT_ENDPOINT_LIMIT": ENDPOINT_LIMITS[mode],
             })
             log = out / f"{corner}_{mode}.log"
             jobs[(corner, mode)] = (script, settings, log, options.timeout)
+
+            view = dict(settings)
+            view["VIEW_TILE_LIBERTY"] = tile_liberty
+            jobs[("view", corner, mode)] = (view_script, view, out / f"view_{corner}_{mode}.log", options.timeout)
     return jobs
 
 
@@ -85,7 +110,7 @@ def judge(corner, mode, results, parasitics):
             if len(values) != 3:
                 raise CheckError(f"unparsed path result {values}")
             paths.append(values)
-        else:
+        elif key not in ("endpoint", "endpoints", "tile_outputs"):
             found[key] = values
 
     for key in ("unannotated", "problems", "setup", "hold"):
@@ -143,6 +168,57 @@ def judge(corner, mode, results, parasitics):
     return misses
 
 
+def endpoint_slacks(results, side):
+    """{endpoint: (slack, arrival)} on one side, with the count that the session gave."""
+    slacks = {}
+    counts = {}
+    for key, values in results:
+        if key == "endpoint":
+            if len(values) != 5:
+                raise CheckError(f"unparsed endpoint result {values}")
+            if values[0] == side:
+                slacks[values[1]] = (number(values[2], values), number(values[3], values))
+        elif key == "endpoints":
+            counts[values[0]] = int(number(values[1], values))
+        elif key == "tile_outputs" and int(number(values[0], values)) == 0:
+            raise CheckError("no tile output found")
+    if side not in counts or counts[side] != len(slacks):
+        raise CheckError(f"{side} endpoints listed {len(slacks)}, counted {counts.get(side)}")
+    return slacks
+
+
+def judge_view(corner, mode, flat, view):
+    """The top read on the tile's sign-off view against flat timing, behind the tiles' outputs."""
+    side = VIEW_SIDES[corner]
+    label = "hold" if side == "min" else "setup"
+    flat_slacks = endpoint_slacks(flat, side)
+    view_slacks = endpoint_slacks(view, side)
+    worst = sorted(view_slacks.items(), key=lambda item: item[1][0])[:COMPARED]
+    if not worst:
+        print(f"  {corner:2} {mode:5}  view {label:5} behind tile outputs: no endpoint listed  FAIL")
+        return 1
+    over = []
+    largest = None
+    for endpoint, (slack, arrival) in worst:
+        tolerance = FIXED_TOLERANCE + RELATIVE_TOLERANCE * abs(arrival)
+        if endpoint not in flat_slacks:
+            over.append(f"{endpoint} (flat lists none)")
+            continue
+        difference = slack - flat_slacks[endpoint][0]
+        if abs(difference) > tolerance:
+            over.append(f"{endpoint} ({difference:+.2f} ps)")
+        if largest is None or abs(difference) > abs(largest[0]):
+            largest = (difference, tolerance, endpoint)
+    verdict = "FAIL" if over or largest is None else "PASS"
+    line = f"{len(worst)} worst endpoints"
+    if largest is not None:
+        line += f", view less flat {largest[0]:+.2f} ps at {largest[2]} (tolerance {largest[1]:.2f})"
+    print(f"  {corner:2} {mode:5}  view {label:5} {line}, {len(over)} over  {verdict}")
+    for item in over[:10]:
+        print(f"  {corner:2} {mode:5}    over: {item}")
+    return verdict == "FAIL"
+
+
 def main():
     options = arguments()
     out = Path(options.out).absolute()
@@ -159,7 +235,7 @@ def main():
     print(f"{NAME}: slack in ps, every figure at least {SLACK_LIMIT:.0f}")
     if options.no_parasitics:
         print(f"{NAME}: note: no parasitics were read, so the figures are no sign-off figures")
-    for corner, mode in jobs:
+    for corner, mode in [name for name in jobs if name[0] != "view"]:
         results = outcome[(corner, mode)]
         if isinstance(results, CheckError):
             print(f"  {corner:2} {mode:5}  ERROR {results}")
@@ -169,6 +245,18 @@ def main():
             misses += judge(corner, mode, results, not options.no_parasitics)
         except CheckError as error:
             print(f"  {corner:2} {mode:5}  ERROR {error}")
+            errors += 1
+            continue
+
+        view = outcome[("view", corner, mode)]
+        if isinstance(view, CheckError):
+            print(f"  {corner:2} {mode:5}  view ERROR {view}")
+            errors += 1
+            continue
+        try:
+            misses += judge_view(corner, mode, results, view)
+        except CheckError as error:
+            print(f"  {corner:2} {mode:5}  view ERROR {error}")
             errors += 1
 
     print(f"{NAME}: logs in {out}")

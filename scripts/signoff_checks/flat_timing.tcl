@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] annotation.tcl]
+source [file join [file dirname [info script]] tile_endpoints.tcl]
 
 # sta session started by flat_timing.py, which passes its inputs in the
 # environment (FLAT_*). Results are printed as RESULT lines.
@@ -167,5 +168,11 @@ if {$::env(FLAT_MODE) eq "func"} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Endpoints behind the tiles' outputs
+# ----------------------------------------------------------------------------
+
+tile_output_endpoints $::env(FLAT_ENDPOINT_LIMIT)
 
 result end

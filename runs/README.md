@@ -1,9 +1,12 @@
 # Runs
 
+## 1 Table of runs
+
 The table lists every run that decided something. Slack is at SS with 5%
-derates and the specification's uncertainty; hold is at FF. Figures of the
-top rest on the typical-only SRAM model, and those of top-place-1 and
-top-cts-1 also on a provisional tile abstract, so they are estimates. A dash marks a figure that the run did not produce.
+derates and the specification's uncertainty, and hold is at FF. Figures of
+the top rest on the typical-only SRAM model, and those of top-place-1 and
+top-cts-1 also on a provisional tile abstract, so they are estimates. A
+dash marks a figure that the run did not produce.
 
 | Run | Level | Stage reached | WNS (ps) | TNS (ps) | Hold WNS (ps) | GR overflow | DRC | Cell area (um2) | Cells | Record |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -57,12 +60,164 @@ top-cts-1 also on a provisional tile abstract, so they are estimates. A dash mar
 | release-6 | both | make signoff from a clean clone of cf1a554, moved to 1019e56 before the top's flow: tile as release-4, SIGNOFF PASS (28); top with far-register balance and 30 ps scan_out margin, SIGNOFF FAIL (26) on two stale rows and constrained; own checks; views; 4 h 53 min | tile +15.0; top +7.2 | - | tile +4.8 (shift +2.8); top +7.9, shift +5.9 | 0 | 0 | tile 3,660 (52.12%) | tile 26,421; top 18,392 | release_3.rst |
 | sdc-si-1 | murrelet_pa | release-6's database, sign-off of constrained, exceptions and slack under the SI exception narrowed to paths within one clock (2 threads) | +7.2 | - | +5.9 shift | - | - | - | - | release_3.rst |
 | release-7 | both | make signoff from a clean clone of da99a03, moved to a3e32d5 (pending only) before the top's sign-off: tile as release-4, SIGNOFF PASS (28); top with the narrowed SI exception and the ECO stage's 25 ps tile-output hold margin, SIGNOFF PASS (30); every own check passes (flat hold +4.77, shift +2.77); views; 5 h 25 min | tile +15.0; top +9.18 | - | tile +4.8 (shift +2.8); top +7.81, shift +5.81 | 0 | 0 | tile 3,660 (52.12%) | tile 26,421; top 18,454 | release_4.rst |
+| early-views-1 | both | release-7's routed tile and top (3 and 4 threads, trial): early SS and FF tile views written from the tile timed flat; read-back of all four views; top on each sign-off view against flat timing | - | - | view less flat +1.49 FF hold (late view +10.57) | - | - | - | - | early_views_1.rst |
 
-Pictures: `pa_tile_placed.png` (release-4, cells coloured by unit),
+## 2 Records, excerpts and pictures
+
+The whole sign-off runs and the project's own checks on tile-eco-1 and
+top-route-1 are in signoff_1.rst. Those of the clean-clone runs are in
+signoff_2.rst, signoff_3.rst, signoff_4.rst and release_1.rst to
+release_4.rst, whose sign-off excerpts are release_4_*.txt to
+release_7_*.txt. `scripts/runs/excerpt.py` writes these excerpts from the
+sign-off reports, and views_1.txt to views_4.txt are the hand-off view
+manifests of release-4 to release-7. signoff.csv is the record of figures
+that the `record` check compares each run with.
+
+The pictures are `pa_tile_placed.png` (release-4, cells coloured by unit),
 `pa_tile_routed.png` (release-4), `murrelet_pa_placed.png` (top-place-2)
-and `murrelet_pa_routed.png` (release-7 after its ECO stage). The whole
-sign-off runs and the project's own checks on tile-eco-1 and top-route-1
-are in signoff_1.rst, those of the clean-clone runs in signoff_2.rst,
-signoff_3.rst, signoff_4.rst, release_1.rst, release_2.rst,
-release_3.rst and release_4.rst, whose sign-off excerpts are
-release_4_*.txt, release_5_*.txt, release_6_*.txt and release_7_*.txt.
+and `murrelet_pa_routed.png` (release-7 after its ECO stage).
+
+`scripts/probes/clock_pin_slew.tcl` measures clock-pin slew at TT on any
+stage's database, and `scripts/probes/port_margins.py` the worst slack of
+each group of ports on the netlist and parasitics that sign-off extracted.
+They are measurements, not checks.
+
+## 3 How the whole runs are made
+
+`make ci` took about 42 minutes on the 15-core build machine from a clean
+copy, beside other runs.
+
+`make signoff` cleans the build and takes both levels to GDS: the tile with
+its ECO stage and its views, then the top on those views with its own ECO
+stage, which routes the whole top again from its guides and then swaps
+threshold voltages on its own extraction. It then runs `signoff` on both
+levels and the project's own checks. These are the netlist proofs behind
+the top's exceptions at the tiles' `scan_in` pins (`make scan-in-loads`)
+and at the SI pins of its own scan flip-flops (`make scan-enable`), scan
+shift simulation through every chain, the four-state simulation, flat
+timing across the hierarchy, routed tile utilization, channel width, SLVT
+share and the clock reports. The tile's checks run while the top is built.
+The tile line runs on 12 threads and took 1 h 43 min in release-4 and
+1 h 53 min in release-5. The top then runs on 14 threads, and its checks
+that read only the databases run beside its sign-off. release_1.rst to
+release_4.rst give the time of each stage.
+
+`make views` builds the hand-off views of both levels from the final
+databases into `build/views`, with a manifest, and reads them back in a
+fresh OpenROAD session. The read-back finds no missing cell, pin or net and
+compares the tile's Liberty arcs with its flat timing under derates. The
+tile's Liberty views carry a 50 ps limit at each data input and the tile's
+own derate in their setup and hold values (*murrelet-pa integration
+notes*, section 2). `make views-check-bad` shows that the read-back rejects
+a LEF without a pin and a SPEF without a net (views_dev.rst).
+
+## 4 Release 1.0
+
+Release 1.0 is the tag `release-1.0`. Its figures come from run release-4,
+one `make signoff` from a clean clone on the outline frozen in the
+specification, section 11.1 (tile die 86.238 x 86.40 um, top die
+386.952 x 257.968 um), followed by `make views` (release_1.rst). The
+design, constraints and flow are those of commit b1ca209. The release
+commit 9a58bfa differs from it only in `signoff/pending` and the script
+that writes run excerpts, and the top's sign-off and every later check of
+the run ran at 9a58bfa. The commits up to the tag add the run's records and
+documents and renew the pending rows and the top's record of figures from
+the run's build. They change no design, constraint or flow file.
+
+pa_tile was signed off in release-4 with `SIGNOFF PASS` (28 checks
+passed), and every own check of the tile passed (routed utilization
+52.12%, scan shift through 8 of 8 chains, `scan_in` loads, clock report).
+
+murrelet_pa was not signed off. Its sign-off ended `SIGNOFF FAIL` with 27
+checks passed, among them DRC, LVS, IR drop, hold in both modes,
+port-register skew, bench, gate-level runs and mutants. It failed on setup
+(one SRAM write-data pin and eight `st_data` outputs) and on the clock-pin
+slew of one register, and its record of figures was still the first
+outline's. Three pending rows (hold in both modes, port skew) had nothing
+left under them and failed as stale. They were removed, the record was
+written again from this run, and each miss stood in `signoff/pending` at
+the tag. On the same build, slack and clocks then read OPEN and the record
+PASS. The project's own checks of the top passed except flat timing. The
+top's figures rest on the typical-only SRAM model, so they are estimates.
+`make signoff` took 4 h 47 min from the clean clone to its last check,
+within the 5 h goal. The RTL is frozen (specification, section 11.1), with
+the later changes listed there.
+
+Release 1.0 contains:
+
+* RTL of `pa_tile` and `murrelet_pa` (`rtl/`), frozen at the
+  specification's section 11.1 with the changes listed there.
+* The Python reference model, the generated test cases and their tests
+  (`model/`, `tests/`), and the self-checking bench (`tb/`).
+* Constraints of both levels in the `func` and `shift` modes
+  (`constraints/`).
+* The flow configuration and scripts of both levels: floorplan, pins, power
+  grid and bumps, scan insertion and stitching, clock tree, repair and ECO
+  stages (`flow/`).
+* The project's own checks and probes (`scripts/`), and the sign-off
+  configurations with the locked limits, the bump plan and the pending list
+  (`signoff/`).
+* Hand-off views built by `make views` (not committed): the tile's abstract
+  LEF, Liberty at SS and FF, GDS, netlist, SPEF and SDC of each mode, and
+  the top's netlist, GDS with the tiles merged, LEF, SPEF and SDC of each
+  mode, with a manifest, of which views_1.txt is the copy from release-4.
+* Documents (`doc/`): specification, interface and registers, the design
+  review record with the requirement trace (section 4), and the
+  integration notes for the chip team.
+* The record of release-4 (release_1.rst), excerpts of both sign-off
+  reports and the layout pictures of both levels from it.
+
+Its known limits are the typical-only SRAM model, derated by 10%, so every
+figure of the top is an estimate until the chip times it with the SS and FF
+models of the SRAM that replaces it, the top GDS, which holds each SRAM as
+an empty cell, and the misses of murrelet_pa above.
+
+## 5 After release 1.0
+
+Release-5 (release_2.rst), release-6 (release_3.rst) and release-7
+(release_4.rst) followed. Release-7 is the latest whole `make signoff` from
+a clean clone, at commit a3e32d5, and signed off both levels. `make views`
+and `make views-check-bad` ran in the same clone (views_4.txt). Together
+these runs hold the following changes:
+
+* The top's ECO stage judges its own routed result. After the whole top is
+  routed again and extracted, `flow/murrelet_pa/vt_swap.tcl` moves the
+  cells of paths within 5 ps of setup from RVT to LVT, then from LVT to
+  SLVT, with no change to any wire (release-6: -0.31 to +5.35 ps, 3 swaps).
+* The tree script's far-register step looks at the nets of every buffer on
+  the tree and counts only register clock pins. Since release-6 it brings
+  each such buffer within 24 ps, half the port-skew limit, of its clock's
+  mean arrival at placement. Release-5's `read_copy[9]`, 63.2 ps early at
+  sign-off, was 42.6 ps early in release-6.
+* The tile's Liberty views are written with 50 ps at each data input (SS),
+  the tiles' clock-pin transition of each corner at the clock pin, a 50 ps
+  limit at each data input but `scan_in`, and the tile's derate in each
+  setup and hold value (*murrelet-pa integration notes*, section 2).
+* The top's SDC drops setup at the SI pins of its own scan flip-flops in
+  `func`, with the own check `make scan-enable` as its proof (every one of
+  the top's 2,430 scan flip-flops takes SE from `scan_en` through buffers
+  and an even number of inverters). Since release-7 it does so only on
+  paths within one clock, so the chain hops between `core_clk` and
+  `fabric_clk` keep their crossing bound (release-6 failed `constrained`
+  on 14 of them).
+* `scan_out` ports take a 30 ps shift hold margin in the global-route
+  repair and the ECO stage, since flat timing counts their budget from a
+  register about 9 ps later than the top does.
+* The ECO stage keeps 25 ps of hold margin, against 10, at endpoints whose
+  worst hold path starts at a tile output (`flow/murrelet_pa/eco.tcl`).
+  Release-6's flat hold misses from the tiles' `acc_sum` outputs (-2.12 and
+  -4.12 ps) read +4.77 and +2.77 ps in release-7.
+
+Release-6 ended with pa_tile `SIGNOFF PASS` (28) and murrelet_pa `SIGNOFF
+FAIL` with 26 checks passed, on two stale pending rows and `constrained`,
+and flat timing missed hold at FF from the tiles' `acc_sum` outputs.
+Release-7's results are in the README's table of targets and in
+release_4.rst. The tile's figures are the same in release-4 to release-7.
+
+Release-7 took 5 h 25 min against the goal of 5 h. Its tile and its top up
+to detailed routing gave the same figures as release-6, which took
+4 h 53 min, but the top's detailed route took 58 min against 48 and the ECO
+stage's whole reroute 60 min against 46.
+
+Router work in the tile stays high: AO221x1 is 2% of the tile's cells and
+lies under 26% of the router's second-pass violations (closure_1.rst).
