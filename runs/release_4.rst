@@ -113,3 +113,41 @@ Flat timing                                setup func SS +9.18 ps; hold func FF 
   ``u_tile_6/ins_row_d[4]`` (release-6: 44.9 ps).
 * Flat shift hold at FF: +2.77 ps.
 * Run time: 5 h 25 min against the goal of 5 h.
+
+5 Checks not applicable
+=======================
+
+No check was left out at either level, since the ``not_run`` list of both
+reports is empty. The checks below reported n/a, each with the note that
+its report gives. At the top, ``levels`` passed on the tile's ``PASS``.
+
+=========  ========  ==============================================================
+Check      Level     Reason
+=========  ========  ==============================================================
+frozen     both      No ECO on a frozen database has been asked for, so neither
+                     configuration has a ``[frozen]`` table ("the configuration
+                     freezes nothing"). The ECO stages are part of the build.
+macros     pa_tile   "the layout holds no macro"
+antenna    both      "the kit has no antenna rules"
+rebuilt    both      No hand-off view is committed, so none is listed under
+                     ``[[rebuilt]]`` ("no [[rebuilt]] view is listed").
+levels     pa_tile   The tile contains no hardened block ("no macro is a hardened
+                     block with a gds and no netlist").
+faults     both      No fault special to the project is listed ("no [[fault]] is
+                     listed for this run"). The general faults were tried on the
+                     command itself (``signoff help project``).
+=========  ========  ==============================================================
+
+``signoff help layout`` states that ASAP7 has no antenna rules. None of the
+27 LEF files of the platform (``$FLOW_HOME/platforms/asap7/lef``: the
+technology LEF ``asap7_tech_1x_201209.lef``, the cell LEFs and the SRAM
+LEFs) holds an ``ANTENNA`` statement, so neither the router nor
+``check_antennas`` has a rule to apply.
+
+Some checks that passed note what they leave out. ASAP7 has no LVS deck,
+so ``lvs`` traced the GDS's metal and vias to the cells' pins and extracted
+no device. ``drc`` ran the deck on 36 of the tile's 81 windows and 203 of
+the top's 1,014, and does not judge markers of rules that stock blocks
+break too. ``equiv`` and ``rtl`` compare with ``scan_en`` at 0, and
+``crossings`` does not search ``shift``, which the scan shift simulation
+covers.
