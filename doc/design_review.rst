@@ -449,9 +449,19 @@ tile's figures are the same in release-4 to release-7.
      - Each reset in each cycle of a transfer between clocks
      - ``test=resets``: a core reset swept over 40 points, half a core
        period apart, across a core-bound AHB write; a fabric reset at each
-       of 12 ``fabric_clk`` cycles of a ``START`` crossing
-     - Pass (release-4). No test sweeps both resets together across a
-       crossing.
+       of 12 ``fabric_clk`` cycles of a ``START`` crossing. Both resets
+       then fall together at points half a core period apart and are
+       released together at their minimum lengths, at 40 points across a
+       ``START_PC`` write and its acknowledge, and at 43 points from the
+       last wait states of a ``START`` through the run's sum beat until
+       after ``irq`` shows its done toggle. After each point a core-bound
+       write in the first cycle must end with ERROR, ``BUSY``,
+       ``IRQ_STATUS`` and ``SUMS`` must read 0, no store beat may follow,
+       and the next ``START`` must run once, from address 0 after the
+       ``START_PC`` sweep.
+     - Single resets pass (release-4). Both resets together pass in the
+       bench at RTL on commit 1487991 with the sweep added, at both
+       levels, and in ``gatesim`` of both levels on release-7's netlists.
    * - R24
      - An access in the first cycle after each reset ends
      - ``test=resets``: an AHB write at the release of a core reset (ERROR

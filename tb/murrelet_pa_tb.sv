@@ -904,6 +904,280 @@ module murrelet_pa_tb;
   endtask
 
   // ==========================================================================
+  // Both resets over a crossing
+  // ==========================================================================
+
+  localparam int BOTH_WRITE_POINTS = 40;
+
+  // core and fabric edges repeat every 3 fabric cycles (8 core cycles)
+  task automatic align_clocks();
+    do begin
+      @(posedge fabric_clk);
+      #(FABRIC_PERIOD / 4.0);
+    end while (fabric_cycle % 3 != 0);
+  endtask
+
+  // AHB-Lite lets HRESETn fall at any time; only its release follows an edge
+  task automatic both_reset_fall(output realtime fall);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    fabric_in_reset = 1'b1;
+    window_from = core_cycle + 6;
+    window_to = 64'h7FFF_FFFF_FFFF;
+    fall = $realtime;
+  endtask
+
+  // Both are released together, at the first fabric edge after both minimum
+  // lengths, so that the core is still in reset when the next transfer starts.
+  task automatic both_reset_release(input realtime fall);
+    int edges;
+    edges = 0;
+    while (edges < 12 || $realtime + FABRIC_PERIOD / 4.0 - fall < 30.0 ||
+           $realtime + FABRIC_PERIOD / 4.0 - fall < 32.0 * core_period) begin
+      @(posedge fabric_clk);
+      edges++;
+    end
+    #(FABRIC_PERIOD / 4.0);
+    fabric_rst_n = 1'b1;
+    fabric_in_reset = 1'b0;
+    core_reset_release();
+  endtask
+
+  task automatic run_and_collect();
+    ahb_write_retry(REG_CTRL, 1);
+    poll(REG_STATUS, 0, 32'h1, 2000);
+    wait_core_cycles(40);
+  endtask
+
+  task automatic clear_done();
+    int response;
+    ahb_expect(REG_IRQ_STATUS, 1, 1);
+    ahb_write(REG_IRQ_STATUS, 1, RESP_OKAY, response);
+  endtask
+
+  // state seen once the core is out of reset again
+  task automatic after_both_resets(input int beats_at_release, input string label);
+    poll(REG_STATUS, 0, 32'h33, 100);
+    ahb_expect(REG_SUMS, 0, 32'hFFFF);
+    wait_core_cycles(60);
+    ahb_expect(REG_IRQ_STATUS, 0, 1);
+    if (irq !== 1'b0) begin
+      fail($sformatf("%s: irq is %b after both resets", label, irq));
+    end
+    if (captured.size() != beats_at_release) begin
+      fail($sformatf("%s: %0d store beats after both resets ended, before a START was taken",
+                     label, captured.size() - beats_at_release));
+    end
+  endtask
+
+  // Both resets fall together in each half core period of a START_PC write.
+  // Whatever the write's end, both resets return the core's START_PC to 0, so
+  // the next START runs the program at 0, seen once after a quiet reset.
+  task automatic sweep_both_write(input int points, input logic [7:0] pc_a, input logic [7:0] pc_b,
+                                  input int first);
+    int           response;
+    int           taken;
+    int           refused;
+    int           cut;
+    realtime      fall;
+    string        label;
+    logic [127:0] reference [$];
+    capture = 1'b1;
+    captured.delete();
+
+    // the program at 0
+    both_reset_pulse(32);
+    poll(REG_STATUS, 0, 32'h33, 100);
+    run_and_collect();
+    reference = captured;
+    captured.delete();
+    if (reference.size() == 1 &&
+        (reference[0] === st_mem[first + 1] || reference[0] === st_mem[first + 2])) begin
+      fail("both resets left START_PC at a program's address, not at 0");
+    end
+    clear_done();
+
+    taken = 0;
+    refused = 0;
+    cut = 0;
+    for (int point = 0; point < points; point++) begin
+      label = $sformatf("both-reset write sweep point %0d", point);
+      ahb_write(REG_START_PC, {24'd0, pc_a}, RESP_WAITED, response);
+
+      // the first point falls 0.625 ns before the address phase is driven
+      align_clocks();
+      fork
+        begin
+          ahb_write(REG_START_PC, {24'd0, pc_b}, RESP_ANY, response);
+        end
+        begin
+          #(point * core_period / 2.0);
+          both_reset_fall(fall);
+        end
+      join
+      case (response)
+        RESP_WAITED: taken++;
+        RESP_ERROR:  refused++;
+        -1:          cut++;
+        default:     fail($sformatf("%s: core-bound write ended with no wait state", label));
+      endcase
+      both_reset_release(fall);
+
+      // a core-bound write in the first cycle finds the core in reset
+      transfers.push_back(make_transfer(1'b1, REG_START_PC, {24'd0, pc_b}, '1, 3'd2, RESP_ERROR));
+      transfers.push_back(make_transfer(1'b0, REG_ID, ID_VALUE, '1, 3'd2, RESP_OKAY));
+      transfers.push_back(make_transfer(1'b0, REG_STATUS, 0, 32'h1, 3'd2, RESP_OKAY));
+      transfers.push_back(make_transfer(1'b0, REG_IRQ_STATUS, 0, 32'h1, 3'd2, RESP_OKAY));
+      ahb_run();
+      after_both_resets(0, label);
+
+      // neither START_PC survives
+      captured.delete();
+      run_and_collect();
+      if (captured.size() != reference.size()) begin
+        fail($sformatf("%s: %0d store beats after START, %0d from the program at 0", label,
+                       captured.size(), reference.size()));
+      end else begin
+        for (int index = 0; index < captured.size(); index++) begin
+          if (captured[index] !== reference[index]) begin
+            fail($sformatf("%s: beat %h is not from the program at 0", label, captured[index]));
+          end
+        end
+      end
+      captured.delete();
+      clear_done();
+    end
+
+    $display("bench: both resets over a START_PC write, %0d points: %0d taken, %0d refused, %0d cut",
+             points, taken, refused, cut);
+    if (taken == 0 || refused + cut == 0) begin
+      fail("both-reset write sweep does not span the write");
+    end
+    capture = 1'b0;
+  endtask
+
+  // Both resets fall together in each half core period from a few cycles
+  // before a run's sum beat until after the fabric has seen its done toggle.
+  task automatic sweep_both_done(input logic [7:0] pc_a, input int first);
+    int      response;
+    int      start_cut;
+    int      before_beat;
+    int      in_crossing;
+    int      after_done;
+    int      first_point;
+    int      last_point;
+    int      beats_at_release;
+    bit      irq_at_fall;
+    realtime start;
+    realtime beat_time;
+    realtime irq_time;
+    realtime fall;
+    string   label;
+    capture = 1'b1;
+    captured.delete();
+
+    // times of the sum beat and of irq on a run without reset
+    ahb_write_retry(REG_START_PC, {24'd0, pc_a});
+    ahb_write(REG_IRQ_EN, 1, RESP_OKAY, response);
+    align_clocks();
+    start = $realtime;
+    beat_time = 0;
+    irq_time = 0;
+    fork
+      begin
+        ahb_write(REG_CTRL, 1, RESP_WAITED, response);
+      end
+      begin
+        for (int cycle = 0; cycle < 2000 && captured.size() == 0; cycle++) begin
+          @(posedge core_clk);
+        end
+        beat_time = $realtime;
+        for (int cycle = 0; cycle < 100 && !irq; cycle++) begin
+          @(posedge fabric_clk);
+          #(FABRIC_PERIOD / 4.0);
+        end
+        irq_time = $realtime;
+      end
+    join
+    if (captured.size() != 1 || !irq) begin
+      fail("run before the both-reset done sweep gave no sum beat or no irq");
+    end
+    finish_short_run(1, 0, first, "both-reset done sweep, run without reset");
+    clear_done();
+    first_point = int'((beat_time - start) / (core_period / 2.0)) - 16;
+    last_point = int'((irq_time - start) / (core_period / 2.0)) + 4;
+    if (first_point < 0) begin
+      first_point = 0;
+    end
+
+    start_cut = 0;
+    before_beat = 0;
+    in_crossing = 0;
+    after_done = 0;
+    for (int point = first_point; point <= last_point; point++) begin
+      label = $sformatf("both-reset done sweep point %0d", point);
+      align_clocks();
+      fork
+        begin
+          ahb_write(REG_CTRL, 1, RESP_ANY, response);
+        end
+        begin
+          #(point * core_period / 2.0);
+          irq_at_fall = irq;
+          both_reset_fall(fall);
+        end
+      join
+      if (response == RESP_OKAY) begin
+        fail($sformatf("%s: START ended with no wait state", label));
+      end else if (response != RESP_WAITED) begin
+        start_cut++;
+      end
+      both_reset_release(fall);
+      beats_at_release = captured.size();
+
+      // IRQ_EN written in the first cycles lets a late done show on irq
+      transfers.push_back(make_transfer(1'b1, REG_CTRL, 1, '1, 3'd2, RESP_ERROR));
+      transfers.push_back(make_transfer(1'b1, REG_IRQ_EN, 1, '1, 3'd2, RESP_OKAY));
+      transfers.push_back(make_transfer(1'b0, REG_IRQ_EN, 1, '1, 3'd2, RESP_OKAY));
+      transfers.push_back(make_transfer(1'b0, REG_START_PC, 0, '1, 3'd2, RESP_OKAY));
+      transfers.push_back(make_transfer(1'b0, REG_ID, ID_VALUE, '1, 3'd2, RESP_OKAY));
+      transfers.push_back(make_transfer(1'b0, REG_STATUS, 0, 32'h1, 3'd2, RESP_OKAY));
+      transfers.push_back(make_transfer(1'b0, REG_IRQ_STATUS, 0, 32'h1, 3'd2, RESP_OKAY));
+      ahb_run();
+      after_both_resets(beats_at_release, label);
+
+      // a START cut short, or a run cut by the resets, gave its one sum beat or none
+      if (captured.size() > 1) begin
+        fail($sformatf("%s: %0d sum beats from one START", label, captured.size()));
+      end else if (captured.size() == 1 && captured[0] !== st_mem[first + 1]) begin
+        fail($sformatf("%s: sum beat %h", label, captured[0]));
+      end
+      if (captured.size() == 0) begin
+        before_beat++;
+      end else if (!irq_at_fall) begin
+        in_crossing++;
+      end else begin
+        after_done++;
+      end
+      captured.delete();
+
+      // both resets cleared START_PC, and the next point starts from this run
+      ahb_write_retry(REG_START_PC, {24'd0, pc_a});
+      ahb_write_retry(REG_CTRL, 1);
+      finish_short_run(1, 0, first, label);
+      clear_done();
+    end
+
+    $display("bench: both resets over a run's done, points %0d to %0d: START cut %0d times, %0d before the sum beat, %0d before irq, %0d after",
+             first_point, last_point, start_cut, before_beat, in_crossing, after_done);
+    if (before_beat == 0 || in_crossing == 0 || after_done == 0) begin
+      fail("both-reset done sweep does not span the sum beat and the done crossing");
+    end
+    ahb_write(REG_IRQ_EN, 0, RESP_OKAY, response);
+    capture = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Instruction beat at the end of a run
   // ==========================================================================
 
@@ -1193,7 +1467,11 @@ module murrelet_pa_tb;
         OP_FABRIC_RESET: fabric_reset_pulse(int'(argument), int'(flags), data, mask[11:0]);
         OP_BOTH_RESET: both_reset_pulse(int'(argument));
         OP_SWEEP_CORE: sweep_core(int'(argument), data[7:0], mask[7:0], int'(aux));
-        OP_SWEEP_FABRIC: sweep_fabric(int'(argument), data[7:0], int'(aux));
+        OP_SWEEP_FABRIC: begin
+          sweep_fabric(int'(argument), data[7:0], int'(aux));
+          sweep_both_write(BOTH_WRITE_POINTS, data[7:0], mask[7:0], int'(aux));
+          sweep_both_done(data[7:0], int'(aux));
+        end
         OP_SUMS_WATCH: sums_watch(int'(argument), data[15:0], mask[15:0]);
         OP_OTHER_WAIT: other_slave_wait(argument[11:0], data, int'(mask));
         OP_HTRANS: htrans_idle_busy(argument[11:0], data);
