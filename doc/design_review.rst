@@ -288,9 +288,10 @@ on the frozen outline. Its top figures rest on the typical-only SRAM view,
 so they are estimates. Figures for a group of ports were read by
 ``scripts/probes/port_margins.py`` on the netlists and parasitics that
 sign-off extracted in release-4; the worst figure of each level is
-sign-off's own. Rows that name release-7, the latest whole run, give its
-figures (runs/release_4.rst), in which both levels are signed off; the
-tile's figures are the same in release-4 to release-7.
+sign-off's own. Rows that name release-8, the latest whole run and
+release 1.1, give its figures (runs/release_5.rst), in which both levels
+are signed off; the tile's figures are the same in release-4 to
+release-8.
 
 .. list-table::
    :header-rows: 1
@@ -305,13 +306,13 @@ tile's figures are the same in release-4 to release-7.
        setup uncertainty
      - ``signoff`` checks ``sdc`` (period, uncertainty and derates at three
        corners) and ``slack`` (setup in ``func`` at SS), both levels
-     - Tile +15.0 ps; top +9.18 ps at one SRAM write-data pin and
-       +10.0 ps at an ``st_data`` output (release-7)
+     - Tile +15.0 ps; top +13.99 ps at tile 7's ``ins_r_en`` and +38.83
+       ps at the worst output, ``st_valid`` (release-8)
    * - R2
      - Hold at FF with 8 ps of uncertainty
      - ``signoff`` checks ``sdc`` and ``slack`` (hold in ``func`` at FF),
        both levels
-     - Tile +4.8 ps, top +7.81 ps (release-7)
+     - Tile +4.8 ps, top +9.16 ps (release-8)
    * - R3
      - ``fabric_clk`` at 2.5 ns, 75 ps and 10 ps of uncertainty,
        asynchronous to ``core_clk``
@@ -328,13 +329,13 @@ tile's figures are the same in release-4 to release-7.
        unconstrained endpoint) and ``slack``; ``check_place.tcl`` in both
        modes in CI
      - ``shift``: tile setup +4,566.5 ps and hold +2.8 ps; top setup
-       +4,278.3 ps and hold +5.81 ps (release-7)
+       +4,296.8 ps and hold +7.16 ps (release-8)
    * - R5
      - Load stream inputs 375 ps, store stream outputs 420 ps
      - ``signoff`` check ``slack`` (input and output items) against the
        limits' port budgets
-     - Load stream +71.4 ps setup and +9.6 ps hold (release-4);
-       ``st_data`` +10.0 ps (release-7)
+     - Load stream +71.4 ps setup and +9.6 ps hold (release-4); store
+       stream outputs at least +38.83 ps, the worst output (release-8)
    * - R6
      - AHB-Lite inputs and outputs 1.25 ns
      - ``signoff`` check ``slack``
@@ -350,7 +351,7 @@ tile's figures are the same in release-4 to release-7.
      - Registers on port paths within 5% of the period of their mean
        arrival
      - ``signoff`` check ``clocks`` (``port_skew``)
-     - Tile 13.5 ps; top 42.0 ps against 46.9 ps (release-7)
+     - Tile 13.5 ps; top 42.9 ps against 46.9 ps (release-8)
    * - R9
      - Tile utilization 52% after routing
      - ``make tile-utilization`` at sign-off (52% within 2 points);
@@ -375,11 +376,11 @@ tile's figures are the same in release-4 to release-7.
        top, each SRAM at 3 mW
      - ``signoff`` check ``ir`` at both levels, with the bump plan as
        ``power.sources`` and ``power.macro_mw`` in the limits
-     - Tile 0.397%, top 1.62% (release-7, top an estimate)
+     - Tile 0.397%, top 1.58% (release-8, top an estimate)
    * - R13
      - SLVT at most 25% of the cells of each level
      - ``make slvt-share`` at sign-off; ``check_place.tcl`` in CI
-     - Tile 0.87%, top 8.84% (release-7)
+     - Tile 0.87%, top 9.02% (release-8)
    * - R14
      - Full scan
      - ``scripts/scan_sim/run.py`` (``make scan-tile``, ``make
@@ -461,7 +462,9 @@ tile's figures are the same in release-4 to release-7.
        ``START_PC`` sweep.
      - Single resets pass (release-4). Both resets together pass in the
        bench at RTL on commit 1487991 with the sweep added, at both
-       levels, and in ``gatesim`` of both levels on release-7's netlists.
+       levels, and in ``gatesim`` of both levels on release-7's netlists; in
+       release-8 the bench and ``gatesim`` passed at both levels
+       (16 and 24 runs at the top, 15 and 24 in the tile).
    * - R24
      - An access in the first cycle after each reset ends
      - ``test=resets``: an AHB write at the release of a core reset (ERROR

@@ -516,9 +516,9 @@ Worst of the twelve channel links          +331.4 ps       +111.3 ps
 Scan links between tiles (``shift``)       +4,301.4 ps     +5,158.8 ps
 =========================================  ==============  =============
 
-In release-7 flat timing passed every setup (``func`` SS +9.18 ps),
-every link, and hold at FF at +4.77 ps (``func``) and +2.77 ps
-(``shift``) (runs/release_4.rst). In release-6 it missed hold at FF by
+In release-8 flat timing passed every setup (``func`` SS +0.18 ps, from
+the input port ``ld_valid``), every link, and hold at FF at +4.77 ps
+(``func``) and +2.77 ps (``shift``) (runs/release_5.rst). In release-6 it missed hold at FF by
 2.12 ps (``func``) and 4.12 ps (``shift``) on paths from the tiles'
 ``acc_sum`` outputs into ``u_final_add.held``, which the top's sign-off
 passed at +7.9 and +5.9 ps, because the view then gave each output only
@@ -565,8 +565,10 @@ Flat timing also reads the top on the tile's sign-off view at each corner
 and compares it with the flat reading at the 100 worst top endpoints behind
 the tiles' outputs, on the side that the view carries: hold at FF and setup
 at SS, in both modes. The tolerance at an endpoint is 1 ps and 1% of the
-arrival there. On release-7's build with early views written by this
-generator (trial early-views-1, runs/early_views_1.rst), the view read
+arrival there. In release-8 the view read hold at FF within 1.45 ps of
+flat timing and setup at SS within 1.99 ps. On release-7's build with
+early views written by this generator (trial early-views-1,
+runs/early_views_1.rst), the view read
 hold at FF at most 1.49 ps kinder than flat timing (tolerance 4.10 ps, at
 ``u_final_add.held[64]``), where release-7's late FF view was up to 10.57
 ps kinder. The ECO stage's margin of 12 ps at such endpoints is the 10 ps
@@ -580,29 +582,18 @@ the tile's ports.
 7.1 Open items
 --------------
 
-Both levels are signed off in release-7: one ``make signoff`` from a
-clean clone gave ``SIGNOFF PASS`` for the tile (28 checks, as in
-release-4 to release-6) and for the top (30 checks), and every own check
-passed (runs/release_4.rst). ``signoff/pending`` is empty. The top's
-figures rest on the typical-only SRAM model, so they are estimates.
+Both levels are signed off in release-8, which is release 1.1: one
+``make signoff`` from a clean clone gave ``SIGNOFF PASS`` for the tile (28
+checks, as in release-4 to release-7) and for the top (30 checks), and
+every own check passed (runs/release_5.rst). ``signoff/pending`` is empty.
+The top's figures rest on the typical-only SRAM model, so they are
+estimates.
 
-Release-6's two misses closed in release-7:
-
-==================================  ==================================================================
-Item                                Release-6, then release-7
-==================================  ==================================================================
-Constrained, ``func``               14 SI pins of ``u_ahb_regs`` on ``fabric_clk`` with no crossing
-                                    bound from ``core_clk``; 19 of 19 in release-7 with the setup
-                                    exception at the top's SI pins narrowed to paths within one clock
-Flat timing                         hold at FF -2.12 ps (``func``) and -4.12 ps (``shift``) from the
-                                    tiles' ``acc_sum`` outputs; +4.77 and +2.77 ps in release-7 with
-                                    the ECO stage's 25 ps tile-output margin (section 6.3)
-==================================  ==================================================================
-
-Margins that passed thinly in release-7: port-register skew 42.0 ps
-against 46.9 ps, the tiles' clock pins 26.47 ps apart at FF against 30,
-the worst tile data input's slew 48.67 ps against 50, and flat ``shift``
-hold +2.77 ps.
+Margins that passed thinly in release-8: port-register skew 42.91 ps
+against 46.875 ps, flat setup at SS +0.18 ps at the input port
+``ld_valid``, which sign-off passes with at least +13.99 ps, and flat
+``shift`` hold +2.77 ps inside the tile. The tiles' clock pins (12.65 ps
+apart at FF) and the tile inputs' slew (45.57 ps) are no longer thin.
 
 7.2 Running sign-off
 --------------------

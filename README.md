@@ -8,12 +8,12 @@ sequencer, nine 256x64 SRAMs, the feeders, the final adder, two 128-bit
 streams and an AHB-Lite slave. It computes exact dot
 products of one- to eight-bit two's-complement operands.
 
-<img src="runs/murrelet_pa_routed.png" alt="Routed top level, run release-7" width="480">
+<img src="runs/murrelet_pa_routed.png" alt="Routed top level, run release-8" width="480">
 
 ## 1 Targets and results
 
-The figures below are from run release-7, one `make signoff` from a clean
-clone of commit a3e32d5 (runs/release_4.rst). Figures marked (est.) rest on
+The figures below are from run release-8 (release 1.1), one `make signoff`
+from a clean clone of commit b94fc0b (runs/release_5.rst). Figures marked (est.) rest on
 the typical-only SRAM model and are estimates.
 
 | Target | Limit | Measured |
@@ -22,38 +22,44 @@ the typical-only SRAM model and are estimates.
 | Bench on RTL and both netlists | all pass | tile 15 and 24, top 16 and 24 runs |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 99.4% |
 | Mutants caught, all and control | 85%, 70% | 100%, 100% at both levels |
-| Setup at SS, hold at FF (func, shift) | not negative | tile +15.0, +4.8, +2.8 ps; top +9.18, +7.81, +5.81 ps (est.) |
-| Flat timing, setup and hold (func, shift) | not negative | +9.18, +4.77, +2.77 ps (est.) |
+| Setup at SS, hold at FF (func, shift) | not negative | tile +15.0, +4.8, +2.8 ps; top +13.99, +9.16, +7.16 ps (est.) |
+| Flat timing, setup and hold (func, shift) | not negative | +0.18, +4.77, +2.77 ps (est.) |
 | Tile cells after synthesis | 48,000 planned | 25,000 |
 | Routed tile utilization | 52% | 52.12% |
 | Die area, tile and top (um2) | 7,414 to 7,460; 99,322 to 99,920 | 7,451; 99,821 |
-| SLVT share | 25% | tile 0.87%, top 8.84% |
+| SLVT share | 25% | tile 0.87%, top 9.02% |
 | Channels between tiles | 10 um | 9.906 to 9.954 um |
-| Static IR drop, tile and top | 0.5%, 2.5% | 0.397%, 1.62% (est.) |
+| Static IR drop, tile and top | 0.5%, 2.5% | 0.397%, 1.58% (est.) |
 | DRC and LVS | clean | clean at both levels |
 | Scan shift, every chain | all | 8 of 8 (tile), 16 of 16 (top) |
-| Clock-pin slew at TT | 60 ps | tile 32.1 ps, top 26.9 ps |
-| Tile clock pins apart at FF | 30 ps | 26.47 ps |
-| Port-register skew at SS | 46.9 ps | tile 13.5 ps, top 42.0 ps |
-| Slew at tile data inputs | 50 ps | 48.67 ps |
+| Clock-pin slew at TT | 60 ps | tile 32.1 ps, top 26.7 ps |
+| Tile clock pins apart at FF | 30 ps | 12.65 ps |
+| Port-register skew at SS | 46.9 ps | tile 13.5 ps, top 42.9 ps |
+| Slew at tile data inputs | 50 ps | 45.57 ps |
 
 ## 2 Sign-off
 
-Both levels are signed off in release-7. `signoff` gave `SIGNOFF PASS`
+Both levels are signed off in release-8. `signoff` gave `SIGNOFF PASS`
 for pa_tile (28 checks) and murrelet_pa (30 checks), and every own check
 of `make signoff` passed: scan-in loads, scan enable, scan shift, the
 four-state simulation, flat timing, tile utilization, channel width, SLVT
 share and clock reports. `signoff/pending` is empty.
 
-Thin margins remain at port-register skew (42.0 ps at
-`u_st_stream.read_copy[9]`), the tiles' clock pins (26.47 ps), slew at
-`u_tile_6/ins_row_d[4]` (48.67 ps) and flat shift hold (+2.77 ps), and
-`make signoff` took 5 h 25 min against its 5 h goal. The tile's views give
-each output only its latest clock-to-output, so the top read hold from a
-tile output 10.0 ps better than flat timing in release-6. The ECO stage
-keeps 25 ps of hold margin at such endpoints, and flat timing checks them.
+The tile's views carry both sides of timing. Sign-off and the top's flow
+read the SS view with the latest clock-to-output, for setup, and the FF
+view with the earliest, for hold. Hold at SS and setup at FF are therefore
+read from a view that carries the other side, so flat timing is the check
+of those two. It passed them in release-8 (hold at SS +14.03 ps, setup at
+FF +211.40 ps), and it read the top on the views within 1.45 ps of its
+own reading behind the tiles' outputs (hold at FF, tolerance 4.10 ps).
 
-No check was skipped. The checks below reported n/a in release-7.
+Thin margins remain at port-register skew (42.91 ps against 46.875 at
+`u_st_stream.read_copy[11]`), flat setup at SS (+0.18 ps from the input
+port `ld_valid`, a path that sign-off passes with at least +13.99 ps) and
+flat shift hold (+2.77 ps, inside the tile), and `make signoff` took
+5 h 38 min against its 5 h goal, with nothing else running on the machine.
+
+No check was skipped. The checks below reported n/a in release-8, as in release-7.
 
 | Check | Level | Reason |
 |---|---|---|
@@ -89,13 +95,18 @@ KLayout and Python 3 with pytest. Its ASAP7 platform supplies the cells and
 
 ## 5 Release notes
 
-Release 1.1 gives the tile's timing views an early and a late
-clock-to-output at each corner. Sign-off and the top's flow read the FF
-view with the earliest arcs and the SS view with the latest, flat timing
-checks the other sides, and the read-back judges each side. The ECO stage
-sets its margin at tile-output endpoints from the difference that remains.
-A bench test asserts both resets together across each crossing, and the checks
-not applicable are written down.
+Release 1.1 (tag `release-1.1`, run release-8) is the signed-off design
+with hand-off views that are true on both sides of timing. Each corner of
+the tile has a late view (latest clock-to-output) and an early one
+(earliest), and `make views` hands off all four. Sign-off and the top's
+flow read the SS late and the FF early view, and flat timing checks the
+other two sides and compares the top read on the views with its flat
+reading. The views' read-back judges each view on its side. The ECO
+stage's hold margin at endpoints behind the tiles' outputs fell from 25 to
+12 ps, since the early FF view agreed with flat timing within 1.49 ps on
+release-7's build. The bench now sweeps both resets together, at their
+minimum lengths, across a core-bound and a fabric-bound crossing. The
+checks that sign-off reports as n/a are written down with their reasons.
 
 Release 1.0 (tag `release-1.0`) holds run release-4, in which pa_tile was
 signed off and murrelet_pa ended `SIGNOFF FAIL` on setup at `st_data` and

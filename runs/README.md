@@ -61,21 +61,28 @@ dash marks a figure that the run did not produce.
 | sdc-si-1 | murrelet_pa | release-6's database, sign-off of constrained, exceptions and slack under the SI exception narrowed to paths within one clock (2 threads) | +7.2 | - | +5.9 shift | - | - | - | - | release_3.rst |
 | release-7 | both | make signoff from a clean clone of da99a03, moved to a3e32d5 (pending only) before the top's sign-off: tile as release-4, SIGNOFF PASS (28); top with the narrowed SI exception and the ECO stage's 25 ps tile-output hold margin, SIGNOFF PASS (30); every own check passes (flat hold +4.77, shift +2.77); views; 5 h 25 min | tile +15.0; top +9.18 | - | tile +4.8 (shift +2.8); top +7.81, shift +5.81 | 0 | 0 | tile 3,660 (52.12%) | tile 26,421; top 18,454 | release_4.rst |
 | early-views-1 | both | release-7's routed tile and top (3 and 4 threads, trial): early SS and FF tile views written from the tile timed flat; read-back of all four views; top on each sign-off view against flat timing | - | - | view less flat +1.49 FF hold (late view +10.57) | - | - | - | - | early_views_1.rst |
+| release-8 | both | release 1.1: make signoff from a clean clone of b94fc0b, nothing beside it: tile as release-4, SIGNOFF PASS (28), views with early companions; top built and signed off on the early FF and late SS tile views, ECO tile-output margin 12 ps, SIGNOFF PASS (30); every own check passes; views and their bad inputs; 5 h 38 min | tile +15.0; top +13.99 | - | tile +4.8 (shift +2.8); top +9.16, shift +7.16 | 0 | 0 | tile 3,660 (52.12%); top 2,520 std cells | tile 26,421; top 18,326 | release_5.rst |
 
 ## 2 Records, excerpts and pictures
 
 The whole sign-off runs and the project's own checks on tile-eco-1 and
 top-route-1 are in signoff_1.rst. Those of the clean-clone runs are in
 signoff_2.rst, signoff_3.rst, signoff_4.rst and release_1.rst to
-release_4.rst, whose sign-off excerpts are release_4_*.txt to
-release_7_*.txt. `scripts/runs/excerpt.py` writes these excerpts from the
-sign-off reports, and views_1.txt to views_4.txt are the hand-off view
-manifests of release-4 to release-7. signoff.csv is the record of figures
+release_5.rst, whose sign-off excerpts are release_4_*.txt to
+release_8_*.txt. `scripts/runs/excerpt.py` writes these excerpts from the
+sign-off reports, and views_1.txt to views_5.txt are the hand-off view
+manifests of release-4 to release-8. signoff.csv is the record of figures
 that the `record` check compares each run with.
 
 The pictures are `pa_tile_placed.png` (release-4, cells coloured by unit),
-`pa_tile_routed.png` (release-4), `murrelet_pa_placed.png` (top-place-2)
-and `murrelet_pa_routed.png` (release-7 after its ECO stage).
+`pa_tile_routed.png` (release-8 after the tile's ECO stage),
+`murrelet_pa_placed.png` (top-place-2) and `murrelet_pa_routed.png`
+(release-8 after the top's ECO stage). The routed pictures were drawn by
+`flow/murrelet_pa/save_image.tcl`: the top's by
+`make -C flow murrelet_pa-image-final ROUTED_DATABASE=<eco/6_final.odb>`,
+and the tile's by the same script with `IMAGE_DATABASE` set to the tile's
+`eco/6_final.odb`, `IMAGE_HIDDEN_LAYERS` to `M1 M7 M8 M9 V1 V6 V7 V8`, and
+the result reduced to 800 pixels wide with 32 colours.
 
 `scripts/probes/clock_pin_slew.tcl` measures clock-pin slew at TT on any
 stage's database, and `scripts/probes/port_margins.py` the worst slack of
