@@ -12,15 +12,20 @@ Run record: release-8, release 1.1
 ``make signoff`` was started as one command at 17:30:30 in a fresh clone
 of commit b94fc0b, in a shell started with ``env -i`` that held only
 ``PATH``, ``LANG`` and an empty ``HOME``, with the locked files beside the
-clone. Nothing else ran on the machine beside it until the top's GDS was
-written: a log of ``uptime`` and the busiest processes, taken every five
-minutes, shows only the run's own tools. ``make views`` was then started
-in the same clone at 22:15:14, beside the top's sign-off run, and passed
-at 22:21:14, and ``make views-check-bad`` passed at 22:25:52
+clone. Nothing heavy ran on the machine beside it until the top's GDS was
+written. A log of ``uptime`` and the busiest processes, taken every five
+minutes, shows only the run's own tools, and one single-threaded picture
+of release-7's tile drawn at 17:56 took about a minute. ``make views`` was
+then started in the same clone at 22:15:14, beside the top's sign-off run,
+and passed at 22:21:14, and ``make views-check-bad`` passed at 22:25:52
 (runs/views_5.txt).
 
-The run ended at 23:08:55 with exit status 0, after 5 h 38 min 25 s (goal 5 h;
-release-7: 5 h 25 min). The tile and the top took about as long as in
+After the run, ``signoff run --record`` was run on the same build for both levels
+(``--only size,placement,exceptions,slack,constrained,routing,power``), so
+runs/signoff.csv now holds release-8's figures in place of release-6's.
+
+The run ended at 23:08:55 with exit status 0, after 5 h 38 min 25 s
+(goal 5 h; release-7: 5 h 25 min). The tile and the top took about as long as in
 release-7, on the same machine with nothing beside them, so the host sets
 the time: the tile's detailed route alone took 67 min on 12 threads
 (11 h 09 min of processor time).
