@@ -218,13 +218,21 @@ these runs hold the following changes:
 Release-6 ended with pa_tile `SIGNOFF PASS` (28) and murrelet_pa `SIGNOFF
 FAIL` with 26 checks passed, on two stale pending rows and `constrained`,
 and flat timing missed hold at FF from the tiles' `acc_sum` outputs.
-Release-7's results are in the README's table of targets and in
-release_4.rst. The tile's figures are the same in release-4 to release-7.
+Release-7's results are in release_4.rst and its excerpts. The tile's
+figures are the same in release-4 to release-8.
 
 Release-7 took 5 h 25 min against the goal of 5 h. Its tile and its top up
 to detailed routing gave the same figures as release-6, which took
 4 h 53 min, but the top's detailed route took 58 min against 48 and the ECO
 stage's whole reroute 60 min against 46.
+
+Release 1.1 (tag `release-1.1`) is run release-8 (release_5.rst), on
+commit b94fc0b. The tile's views gained an early companion at each corner
+(early_views_1.rst), sign-off and the top's flow read the late SS and the
+early FF view, and the ECO stage's margin at endpoints behind the tiles'
+outputs fell from 25 to 12 ps. Both levels were signed off, and the run
+took 5 h 38 min with nothing else on the machine. Its results are in the
+README's table of targets.
 
 Router work in the tile stays high: AO221x1 is 2% of the tile's cells and
 lies under 26% of the router's second-pass violations (closure_1.rst).
