@@ -1192,6 +1192,30 @@ def case_resets():
     case.expect(case.model_run(SUM_B_PC))
     case.finish()
 
+    # a START held behind a gapless stream of instruction beats stays busy
+    # through a fabric reset, and a second START is refused
+    case.mark(0x406)
+    case.load_program(10, stream_words(0, 1) + [pa.halt()])
+    held_beats = [pa.halt()] * 150
+    case.write(START_PC, 10)
+    case.write(LD_DEST, 1)
+    case.write(PROG_ADDR, 100)
+    case.queue_program(held_beats)
+    case.both("write_prog", 100, held_beats)
+    case.idle(20)
+    case.write(CTRL, START)
+    case.op("FABRIC_RESET", arg=12)
+    fabric_reset_readback(case)
+    case.fidle(8)
+    case.read(STATUS, BUSY, BUSY | CORE_RESET)
+    case.write(CTRL, START, response=ERROR)
+    case.ld_done()
+    case.expect(case.model_run(10))
+    case.finish()
+    case.write(LD_DEST, 0)
+    # the beats above wrote over the two short programs
+    sum_programs(case)
+
     # both together from random states
     case.load_program(0x00, [pa.compute(row_a=ZERO_ROW, alu=pa.ALU["NOT"], red_en=1, red_end=1,
                                         repeat=2), pa.halt()])

@@ -71,6 +71,7 @@ module murrelet_pa (
   logic                cmd_prog_addr_load;
   logic [7:0]          cfg_prog_addr;
   logic                run_busy;
+  logic                start_held;
   logic                run_done;
   logic                err_collide;
   logic                err_prog_drop;
@@ -224,6 +225,7 @@ module murrelet_pa (
     .cmd_prog_addr_load (cmd_prog_addr_load),
     .cfg_prog_addr      (cfg_prog_addr),
     .run_busy           (run_busy),
+    .start_held         (start_held),
     .run_done           (run_done),
     .err_collide        (err_collide),
     .err_prog_drop      (err_prog_drop),
@@ -242,6 +244,7 @@ module murrelet_pa (
     .cmd_clear_errors (cmd_clear_errors),
     .cfg_start_pc     (cfg_start_pc),
     .run_busy         (run_busy),
+    .start_held       (start_held),
     .run_done         (run_done),
     .err_collide      (err_collide),
     .prog_write       (prog_write),

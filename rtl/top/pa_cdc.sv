@@ -31,6 +31,7 @@ module pa_cdc (
   output logic        cmd_prog_addr_load,
   output logic [7:0]  cfg_prog_addr,
   input  logic        run_busy,
+  input  logic        start_held,
   input  logic        run_done,
   input  logic        err_collide,
   input  logic        err_prog_drop,
@@ -371,7 +372,8 @@ module pa_cdc (
     end
   end
 
-  // Busy is held three edges past the done toggle, so the fabric never sees
+  // Busy covers a START held in the core as well as a run that has begun.
+  // It is held three edges past the done toggle, so the fabric never sees
   // the core idle before it has seen the done edge.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -379,7 +381,7 @@ module pa_cdc (
       core_busy  <= 1'b0;
     end else begin
       done_delay <= {done_delay[0], run_done};
-      core_busy  <= run_busy | run_done | (done_delay != 2'd0);
+      core_busy  <= start_held | run_busy | run_done | (done_delay != 2'd0);
     end
   end
 

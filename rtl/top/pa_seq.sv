@@ -12,6 +12,7 @@ module pa_seq (
   input  logic        cmd_clear_errors,
   input  logic [7:0]  cfg_start_pc,
   output logic        run_busy,
+  output logic        start_held,
   output logic        run_done,
   output logic        err_collide,
 
@@ -163,6 +164,9 @@ module pa_seq (
       start_pending <= (cmd_start | start_pending) & ~run_busy & ~start_accept;
     end
   end
+
+  // a START that waits for the load stream's instruction beats is pending
+  assign start_held = start_pending;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
