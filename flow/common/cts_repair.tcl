@@ -4,12 +4,14 @@
 
 # The SDC is read again with the tree built, so that clocks are propagated
 # and port delays count from the clock pin. The flow has unset SDC_FILE by
-# now, so the path comes as CONSTRAINTS_FILE.
+# now, so the path comes as CONSTRAINTS_FILE. Parasitics are estimated
+# first, because the top's port delays count from the register nearest the
+# mean clock arrival, which is found when the SDC is read.
 
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_FILE)
 
-estimate_parasitics -placement
 repair_timing_helper
 
 global_connect

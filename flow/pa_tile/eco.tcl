@@ -23,14 +23,17 @@ foreach name {ECO_DATABASE ECO_PARASITICS CONSTRAINTS_FILE} {
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DATABASE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics come from the routed tile's own extraction, read by each
+# corner ahead of the SDC. Extracting here would drop the router's patches
+# from the database that is written.
+read_spef -corner slow $::env(ECO_PARASITICS)
+read_spef -corner fast $::env(ECO_PARASITICS)
+
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 read_sdc $::env(CONSTRAINTS_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Parasitics come from the routed tile's own extraction. Extracting here
-# would drop the router's patches from the database that is written.
-read_spef $::env(ECO_PARASITICS)
 
 report_tns
 report_wns
