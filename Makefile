@@ -119,11 +119,11 @@ signoff-tile-checks:
 signoff-top-line:
 	$(MAKE) -j1 -C flow murrelet_pa-final PA_TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
 	$(MAKE) -j1 -C flow murrelet_pa-eco PA_TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
-	rc=0; $(MAKE) -j5 -k signoff-top scan-top scan-enable xcheck-signoff channel-width slvt-share || rc=1; \
+	rc=0; $(MAKE) -j6 -k signoff-top scan-top scan-enable xcheck-signoff channel-width slvt-share floorplan-top || rc=1; \
 	  $(MAKE) -j1 clock-top || rc=1; exit $$rc
 
 OWN_CHECKS := scan-in-loads scan-enable scan-tile scan-top xcheck-signoff flat-timing tile-utilization channel-width \
-              slvt-share clock-tile clock-top
+              slvt-share clock-tile clock-top floorplan-top
 .PHONY: signoff-build signoff-tile-build signoff-tile-checks signoff-top-line
 .PHONY: signoff-checks signoff-tile signoff-top $(OWN_CHECKS)
 
@@ -173,6 +173,11 @@ tile-utilization:
 
 channel-width:
 	openroad -python -exit scripts/signoff_checks/channel_width.py $(TOP_ODB)
+
+# The floorplan and scan targets of the placed top, held again on the final
+# database with the keep-out's routed checks
+floorplan-top:
+	openroad -python -exit scripts/check_floorplan_top.py $(TOP_ODB) flow/murrelet_pa/config.mk routed
 
 slvt-share:
 	openroad -python -exit scripts/signoff_checks/slvt_share.py $(TILE_ODB) $(TOP_ODB)

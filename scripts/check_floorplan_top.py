@@ -3,7 +3,7 @@
 # check_floorplan_top.py : floorplan and scan targets of the placed top
 # ============================================================================
 
-# Run as: openroad -python -exit scripts/check_floorplan_top.py PLACED.odb CONFIG.mk
+# Run as: openroad -python -exit scripts/check_floorplan_top.py DATABASE.odb CONFIG.mk [routed]
 
 import re
 import sys
@@ -50,9 +50,10 @@ def inside(a, b):
         a[2] <= b[2] + TOLERANCE and a[3] <= b[3] + TOLERANCE
 
 
-if len(sys.argv) != 3:
-    sys.exit("usage: check_floorplan_top.py PLACED.odb CONFIG.mk")
-odb_path, config_path = sys.argv[1:]
+if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["routed"]):
+    sys.exit("usage: check_floorplan_top.py DATABASE.odb CONFIG.mk [routed]")
+odb_path, config_path = sys.argv[1:3]
+routed = sys.argv[3:] == ["routed"]
 for path in (odb_path, config_path):
     if not Path(path).is_file():
         sys.exit(f"check_floorplan_top: {path} is missing")
@@ -398,6 +399,50 @@ for port in scan_inputs:
 missing = flops - chained
 if missing:
     fail(f"{len(missing)} scan flip-flops are in no chain, for example {sorted(missing)[0]}")
+
+# ----------------------------------------------------------------------------
+# Keep-out on the routed design
+# ----------------------------------------------------------------------------
+
+# Fill, taps and every macro count as instances here, and the supply grid's
+# straps and vias as supply wires.
+if routed and keep_out:
+    instances = 0
+    for inst in block.getInsts():
+        instances += 1
+        if overlap(box_um(inst.getBBox()), keep_out):
+            fail(f"instance {inst.getName()} overlaps the keep-out")
+
+    signal_shapes = 0
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        shapes = odb.dbWirePathItr()
+        shapes.begin(net.getWire())
+        entered = False
+        while shapes.getNextPath(path):
+            while shapes.getNextShape(path_shape):
+                signal_shapes += 1
+                if not entered and overlap(box_um(path_shape.shape.getBox()), keep_out):
+                    fail(f"signal net {net.getName()} is routed in the keep-out")
+                    entered = True
+
+    supply_shapes = 0
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                supply_shapes += 1
+                if overlap(box_um(shape), keep_out):
+                    layer = shape.getTechLayer().getName() if shape.getTechLayer() else "a via"
+                    fail(f"supply net {net.getName()} has a shape on {layer} in the keep-out")
+
+    print(f"keep-out against {instances} instances, {signal_shapes} signal and {supply_shapes} supply wire shapes")
+    if signal_shapes == 0 or supply_shapes == 0:
+        fail("the database holds no routed signal or supply wires")
 
 # ----------------------------------------------------------------------------
 # Verdict
