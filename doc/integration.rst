@@ -287,11 +287,13 @@ Reset               Timing                                       Minimum length
 
 The specification puts no order on the two resets. Either may be asserted
 alone at any time. A core reset leaves the AHB slave serving, and a fabric
-reset leaves a running program going. Asserted together they also return
-``START_PC``, ``LD_DEST`` and ``RING`` to 0. No port takes a transfer while
-the logic behind it is in reset. ``ld_ready`` is low from the first edge of
-a core reset until three edges after it ends, and a core-bound AHB write
-ends with ERROR while the fabric side sees the core in reset. After
+reset leaves a running program going. The core's configuration copies
+(``START_PC``, ``LD_DEST``, ``PROG_ADDR``, ``RING``) keep their values
+through either reset alone and return to 0 when both resets are low at once
+for at least 30 ns. No port takes a transfer while the logic behind it is in
+reset. ``ld_ready`` is low from the first edge of a core reset until three
+edges after it ends, and a core-bound AHB write ends with ERROR while the
+fabric side sees the core in reset. After
 power-up, software therefore polls ``STATUS.CORE_RESET`` until it reads 0
 before the first core-bound write.
 

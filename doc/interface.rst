@@ -50,7 +50,12 @@ The tile ``pa_tile`` has the ports below. All are timed on ``core_clk``.
 Port                      Dir    Width    Function
 ========================  =====  =======  ===================================
 ``core_clk``              in     1        core clock
-``rst``                   in     1        synchronous reset, active high
+``rst``                   in     1        synchronous reset, active high,
+                                          held high for at least 32
+                                          ``core_clk`` cycles, as the core
+                                          reset gives it; a word in the
+                                          pipeline when it rises may or may
+                                          not take effect
 ``ins_row_a``             in     6        row A, stepped and based
 ``ins_row_b``             in     6        row B
 ``ins_row_d``             in     6        row D
@@ -69,7 +74,8 @@ Port                      Dir    Width    Function
 ``ins_red_sub``           in     1        subtract the count
 ``ins_red_end``           in     1        end of sum
 ``fd_wdata``              in     64       port W data (SRAM ``rd_out``)
-``fd_rdata``              out    64       port R data, registered
+``fd_rdata``              out    64       port R data, registered; holds
+                                          after a word without a port R read
 ``acc_sum``               out    24       snapshot
 ``acc_valid``             out    1        snapshot loaded, one cycle
 ``sh_west_in``            in     1        west neighbour's a
@@ -111,7 +117,7 @@ write buffer is full; ``RING`` has 0 slots and ``LD_DEST`` is 0.
 
 ``st_valid`` stays high with ``st_data`` stable until a beat is taken at an
 edge where ``st_ready`` is high. The beats come in issue order; one word's
-sum beat precedes its row beats (``plan``, section 7.2).
+sum beat precedes the row beats of its last issue (``plan``, section 7.2).
 
 3 AHB-Lite slave
 ================
@@ -123,23 +129,33 @@ The slave decodes ``ahb_haddr[11:0]`` when ``ahb_hsel`` and ``ahb_hready``
 are high and ``ahb_htrans`` is NONSEQ or SEQ. Every register is 32 bits. The
 outcomes are listed below.
 
-====================================================  ===================================
-Transfer                                              Response
-====================================================  ===================================
-``ahb_hsize`` not 2 (word), or ``ahb_haddr[1:0]``     ERROR (two cycles), no effect
-not 0
-read of any address                                   OKAY, no wait state
-write to a fabric register                            OKAY, no wait state
-write to a core-bound register, core running          OKAY after the core's acknowledge
-normally                                              (wait states)
-write to a core-bound register while the core is in   ERROR, not sent, or ended if the
-reset, or when the core reset is seen before the      reset is seen while it waits
-acknowledge
-``CTRL.START`` written while ``BUSY`` reads 1         ERROR, not sent
-write to a read-only or unmapped address              OKAY, ignored
-read of an unmapped address                           OKAY, data 0
-IDLE or BUSY transfer                                 OKAY, no effect
-====================================================  ===================================
++----------------------------------------+------------------------------------+
+| Transfer                               | Response                           |
++========================================+====================================+
+| ``ahb_hsize`` not 2 (word), or         | ERROR (two cycles), no effect      |
+| ``ahb_haddr[1:0]`` not 0               |                                    |
++----------------------------------------+------------------------------------+
+| read of any address                    | OKAY, no wait state                |
++----------------------------------------+------------------------------------+
+| write to a fabric register             | OKAY, no wait state                |
++----------------------------------------+------------------------------------+
+| write to a core-bound register, core   | OKAY after the core's acknowledge  |
+| running normally                       | (wait states)                      |
++----------------------------------------+------------------------------------+
+| write to a core-bound register while   | ERROR, not sent, or ended if the   |
+| the core is in reset, or when the core | reset is seen while it waits       |
+| reset is seen before the acknowledge   |                                    |
++----------------------------------------+------------------------------------+
+| ``CTRL.START`` written while ``BUSY``  | ERROR, not sent                    |
+| reads 1                                |                                    |
++----------------------------------------+------------------------------------+
+| write to a read-only or unmapped       | OKAY, ignored                      |
+| address                                |                                    |
++----------------------------------------+------------------------------------+
+| read of an unmapped address            | OKAY, data 0                       |
++----------------------------------------+------------------------------------+
+| IDLE or BUSY transfer                  | OKAY, no effect                    |
++----------------------------------------+------------------------------------+
 
 An ERROR response takes two cycles: ``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then ``ahb_hresp`` high with ``ahb_hreadyout`` high.
@@ -151,7 +167,8 @@ transfers are served without idle cycles.
 
 The register map is below. Core-bound registers have a fabric read-back
 copy, which reads the value last written (or its reset value after a fabric
-reset) and not the core's state.
+reset) and not the core's state. Apart from a fabric reset, a read-back copy
+changes only when its write is answered OKAY.
 
 =======  ===============  ======  ==========  =================================
 Offset   Name             Access  Reset       Bound for
@@ -168,7 +185,8 @@ Offset   Name             Access  Reset       Bound for
 0x024    ``IRQ_STATUS``   RW1C    0           fabric
 =======  ===============  ======  ==========  =================================
 
-The fields are below.
+Bits outside the fields, and every bit of ``CTRL``, read 0. The fields are
+below.
 
 ===============  ======  =================  ====================================
 Register         Bits    Field              Meaning
@@ -178,14 +196,17 @@ Register         Bits    Field              Meaning
 ``CTRL``         2       ``CLEAR_ERRORS``   clear the sticky errors
 ``STATUS``       0       ``BUSY``           a run is pending or active
 ``STATUS``       1       ``CORE_RESET``     the core is in reset
-``STATUS``       4       ``ERR_COLLIDE``    ports D and W wrote one row
+``STATUS``       4       ``ERR_COLLIDE``    ports D and W, both enabled,
+                                            named one row in one issue,
+                                            whatever the masks and the row
 ``STATUS``       5       ``ERR_PROG_DROP``  an instruction beat was dropped
 ``START_PC``     7:0     ``PC``             first word of a run
 ``LD_DEST``      0       ``DEST``           0 ring, 1 instruction SRAM
 ``PROG_ADDR``    7:0     ``ADDR``           next instruction SRAM address
 ``RING``         3:0     ``BASE``           first slot
 ``RING``         8:4     ``SLOTS``          number of slots, 0 to 16
-``SUMS``         15:0    ``COUNT``          sum beats written, modulo 2^16
+``SUMS``         15:0    ``COUNT``          sum beats written into the
+                                            store FIFO, modulo 2^16
 ``IRQ_EN``       0       ``DONE``           enable of ``irq`` on done
 ``IRQ_STATUS``   0       ``DONE``           a run has ended; write 1 to clear
 ===============  ======  =================  ====================================
@@ -195,11 +216,16 @@ A ``CTRL`` write with several bits set does ``CLEAR_ERRORS``, then
 ``SLOTS`` above 16 is taken as 16 by the core and reads back as written.
 ``SUMS`` is cleared by a core reset and reads as any value while
 ``CORE_RESET`` is 1. ``irq`` is ``IRQ_STATUS.DONE`` AND
-``IRQ_EN.DONE``, registered on ``fabric_clk``.
+``IRQ_EN.DONE``, registered on ``fabric_clk``. A run that a core reset ends
+does not set ``IRQ_STATUS.DONE``, and one that ends during a fabric reset or
+within five ``fabric_clk`` cycles after it may not. A run's end in the cycle
+of a clear sets ``IRQ_STATUS.DONE``.
 
 ``STATUS`` and ``SUMS`` reach the fabric through synchronizers, so they lag
-the core by up to four ``fabric_clk`` cycles. ``BUSY`` is exact in the other
-direction: it reads 1 from the cycle after a ``START`` write completes until
+the core by up to four ``fabric_clk`` cycles, but ``CORE_RESET`` falls up to
+seven ``fabric_clk`` cycles after the core leaves reset. A core-bound write
+started after it reads 0 is taken. ``BUSY`` is exact in the other direction:
+it reads 1 from the cycle after a ``START`` write completes until
 the run's done toggle is seen, and for up to two ``fabric_clk`` cycles
 after ``IRQ_STATUS.DONE`` is set, while the core's busy level settles. The
 core ignores a request for three of its cycles after it sees a fabric reset
@@ -211,26 +237,45 @@ wait states.
 
 The table gives the outcome wherever requests can meet on one resource.
 
-=================================  ==========================================
-Meeting                            Outcome
-=================================  ==========================================
-Ports D and W write one row        port W wins in every PE; ``ERR_COLLIDE``
-Read of a row written by the       the read sees the new value
-word before
-Row load after a row store,        the load is held at issue until three
-within three cycles                cycles after the store, so it reads the
-                                   stored row
-Row load, row store and stream     row load first, then row store, then the
-write on one buffer SRAM           stream write, which waits in the buffer
-Stream beat into an occupied slot  not accepted (``ld_ready`` low)
-``WAIT`` on a slot not yet full    issue held until the slot is full
-Instruction beat during a run      accepted and discarded; ``ERR_PROG_DROP``
-``START`` with instruction beats   the run begins after they are written
-waiting
-Sum and row beats of one word      the sum beat first
-Store FIFO short of room           issue held until the room is free
-Two AHB writes to the core         served one at a time (not posted)
-``START`` while ``BUSY``           ERROR, not sent
-AHB write and core reset           ERROR; a command acknowledged before the
-                                   reset was seen has taken effect
-=================================  ==========================================
++-----------------------------------+------------------------------------------+
+| Meeting                           | Outcome                                  |
++===================================+==========================================+
+| Ports D and W write one row       | port W wins in every PE; ``ERR_COLLIDE`` |
++-----------------------------------+------------------------------------------+
+| Read of a row written by the word | the read sees the new value              |
+| before                            |                                          |
++-----------------------------------+------------------------------------------+
+| Row load after a row store,       | the load is held at issue until three    |
+| within three cycles               | cycles after the store, so it reads the  |
+|                                   | stored row                               |
++-----------------------------------+------------------------------------------+
+| Row load, row store and stream    | row load first, then row store, then the |
+| write on one buffer SRAM          | stream write, which waits in the buffer  |
++-----------------------------------+------------------------------------------+
+| Stream beat into an occupied slot | not accepted (``ld_ready`` low)          |
++-----------------------------------+------------------------------------------+
+| ``WAIT`` on a slot not yet full   | issue held until the slot is full        |
++-----------------------------------+------------------------------------------+
+| Instruction beat during a run     | accepted and discarded;                  |
+|                                   | ``ERR_PROG_DROP``                        |
++-----------------------------------+------------------------------------------+
+| ``START`` with instruction beats  | the run begins in the first cycle in     |
+| waiting                           | which no instruction beat waits; every   |
+|                                   | beat taken until then is written         |
++-----------------------------------+------------------------------------------+
+| ``PROG_ADDR`` write during        | the beats taken before it lands go on    |
+| instruction beats                 | from the old pointer, the rest from the  |
+|                                   | new address; none is lost                |
++-----------------------------------+------------------------------------------+
+| Sum and row beats of one word     | the sum beat before the row beats of the |
+|                                   | last issue                               |
++-----------------------------------+------------------------------------------+
+| Store FIFO short of room          | issue held until the room is free        |
++-----------------------------------+------------------------------------------+
+| Two AHB writes to the core        | served one at a time (not posted)        |
++-----------------------------------+------------------------------------------+
+| ``START`` while ``BUSY``          | ERROR, not sent                          |
++-----------------------------------+------------------------------------------+
+| AHB write and core reset          | ERROR; a command acknowledged before the |
+|                                   | reset was seen has taken effect          |
++-----------------------------------+------------------------------------------+

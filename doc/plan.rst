@@ -71,9 +71,10 @@ shift mode (``shift``) both clocks run at 10 ns with ``scan_en`` high.
 Every flip-flop has a synchronous reset or none, because ASAP7 has no scan
 flip-flop with an asynchronous reset. The register file and the SRAM
 contents keep their values through every reset. The core's configuration
-copies (``START_PC``, ``LD_DEST``, ``RING``) keep theirs through either reset
-alone and return to 0 when both resets are asserted together. After a core
-reset the program pointer returns to the last ``PROG_ADDR`` written.
+copies (``START_PC``, ``LD_DEST``, ``PROG_ADDR``, ``RING``) keep theirs
+through either reset alone and return to 0 when both resets are low at once
+for at least 30 ns. After a core reset the program pointer returns to the
+core's ``PROG_ADDR`` copy.
 
 ``core_rst_n`` is asynchronous and active low. It enters a two-stage
 synchronizer on ``core_clk`` and then a registered tree of three stages to
@@ -250,8 +251,8 @@ Code   Name           Action
 
 A taken ``LOOP`` costs one extra cycle, because the word after it has
 already been fetched. ``START`` clears ``cbase``, ``lbase``, the loop counter
-and the load and store counters. ``RELEASE`` with no waited slot does
-nothing. Bits 57:30 of a control word are reserved.
+and the load and store counters, and nothing else. ``RELEASE`` with no
+waited slot does nothing. Bits 57:30 of a control word are reserved.
 
 4 Sequencer
 ===========
@@ -259,9 +260,10 @@ nothing. Bits 57:30 of a control word are reserved.
 4.1 Issue
 ---------
 
-``START`` sets the program counter to ``START_PC`` and begins fetching. Each
-fetched word is issued ``repeat`` + 1 times on consecutive cycles unless
-issue is held. A run ends with ``HALT``. The run's completion is signalled
+``START`` sets the program counter to ``START_PC`` and begins fetching. The
+program counter wraps from 255 to 0. Each fetched word is issued ``repeat``
++ 1 times on consecutive cycles unless issue is held. A run ends with
+``HALT``. The run's completion is signalled
 (``BUSY`` falls and ``IRQ_STATUS.DONE`` is set) when the last issued word
 has left the pipeline and its sum and row beats are in the store FIFO.
 
@@ -282,10 +284,10 @@ for a ``WAIT`` on a slot that the load stream never fills.
 4.2 Errors
 ----------
 
-Ports D and W writing the same row in one issue is a program error. Port W
-wins in every PE, and the sticky bit ``ERR_COLLIDE`` is set. A load-stream
-beat bound for the instruction SRAM while a run is active is discarded and
-sets ``ERR_PROG_DROP``. ``CTRL.CLEAR_ERRORS`` clears both.
+Ports D and W enabled for the same row in one issue is a program error.
+Port W wins in every PE, and the sticky bit ``ERR_COLLIDE`` is set. A
+load-stream beat bound for the instruction SRAM while a run is active is
+discarded and sets ``ERR_PROG_DROP``. ``CTRL.CLEAR_ERRORS`` clears both.
 
 5 Tile
 ======
@@ -389,8 +391,8 @@ A beat is accepted at a ``core_clk`` edge where ``ld_valid`` and
 the ring (0) or the instruction SRAM (1). A beat for the instruction SRAM
 writes ``ld_data[63:0]`` at the program pointer, which then advances by one
 (modulo 256); ``ld_data[127:64]`` is ignored. Such a beat is accepted and
-discarded while a run is active. A ``START`` is held until no instruction
-beat is waiting.
+discarded while a run is active. A ``START`` is held while instruction beats
+are taken, and every beat taken before the run begins is written.
 
 7.2 Store stream
 ----------------
@@ -399,7 +401,8 @@ The store stream carries sums and rows from one FIFO of eight beats, in
 issue order. A sum beat holds the final sum in bits 26:0 and its sign in bits
 127:27. A row store to the stream gives four beats; beat q holds tile 2q's
 row in bits 63:0 and tile 2q + 1's row in bits 127:64. When one word ends a
-sum and stores a row to the stream, the sum beat comes first.
+sum and stores rows to the stream, the sum beat precedes the row beats of its
+last issue.
 
 A beat leaves at an edge where ``st_valid`` and ``st_ready`` are high. The
 room check of 4.1 reserves each beat at issue, so the FIFO never
@@ -458,13 +461,16 @@ An AHB write bound for the core is not posted: ``ahb_hreadyout`` stays low
 until the acknowledge returns. It ends with ERROR if the synchronized core
 reset is seen first, or if the core is in reset when it starts.
 
-Status returns as held data with a toggle (the sticky errors) or Gray-coded
-(the sum counter). ``BUSY`` reads as a fabric pending bit OR the
-synchronized core busy. The pending bit is set by an accepted ``START`` write
-and cleared only by the done toggle, which the core sends once for each
-accepted start, or when the fabric sees the core reset. A ``START`` written
-while ``BUSY`` reads 1 ends with ERROR and is not sent, so the core never
-receives a start while it runs.
+Status returns as levels through two-flop synchronizers (the sticky errors
+and the core busy) or Gray-coded (the sum counter). The core's busy covers a
+``START`` held in the core (section 7.1) and a run from its start until
+three core edges after its done toggle. ``BUSY`` reads as a fabric pending
+bit OR the synchronized core busy. The pending bit is set by an accepted
+``START`` write. It is cleared by a fabric reset, when the fabric sees the
+core reset, or by the done toggle, which the core sends once for each
+accepted start. After a fabric reset ``BUSY`` therefore reads 1 while the core holds a
+``START``. A ``START`` written while ``BUSY`` reads 1 ends with ERROR and is
+not sent, so the core never receives a start while it holds or runs one.
 
 Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one core
 period.
@@ -565,7 +571,7 @@ SRAM halo          2 um
 --------------------------
 
 The RTL is frozen at the state that was routed in run tile-route-2. Later
-RTL changes need a reason from a report, a review or a failing test. Three
+RTL changes need a reason from a report, a review or a failing test. Four
 such changes have been made:
 
 * The pipeline checks of both levels arm only after eight cycles of reset,
@@ -584,6 +590,11 @@ such changes have been made:
   clocked 69.2 ps from the other port registers against a limit of
   46.9 ps. Without a beat the skid is empty or emptied in that cycle, so
   what it loads is never read.
+* The core's busy level covers a ``START`` held in the core. The top-level
+  testbench's reset case holds a ``START`` behind a gapless stream of 150
+  instruction beats, then gives a 12-cycle fabric reset, a ``STATUS`` read
+  and a second ``START``. Without the change it read ``BUSY`` as 0, and the
+  second ``START`` was answered OKAY and merged into the held run.
 
 The outline is set by the routed tile. Its cells take 3,680 um2 after
 routing, so a core of 7,077 um2 holds them at 52%. The core is 1,557 sites
