@@ -196,10 +196,12 @@ specification before the RTL was written.
        acknowledge it protects nothing, cleared by a seen busy it can
        stick.
      - high
-     - Pending cleared only by the done toggle, sent once per accepted
-       start, or by a seen core reset; a START while ``BUSY`` reads 1 ends
-       with ERROR, so no stale done can clear a new run (plan 9).
-     - ``test=ahb`` and ``test=resets``.
+     - Pending cleared by the done toggle, sent once per accepted start,
+       by a fabric reset or by a seen core reset; the core's busy covers a
+       START that it holds; a START while ``BUSY`` reads 1 ends with ERROR,
+       so no stale done can clear a new run (plan 9).
+     - ``test=ahb`` and ``test=resets``, the latter with a fabric reset
+       while a START waits behind 150 instruction beats.
    * - 22
      - A fabric reset could change the held command data while the core
        captures it, so the core executes a mixed word.
@@ -214,7 +216,8 @@ specification before the RTL was written.
      - A word that ends a sum and stores a row to the stream had no defined
        order, and could deliver two items into room for one.
      - medium
-     - The sum beat precedes the row beats; room for all five beats is
+     - The sum beat precedes the row beats of the word's last issue; room
+       for all five beats is
        reserved at issue and both writes can land in one cycle (plan 7.2).
      - ``test=review``: a word with ``red_end`` and ``r_dest`` = 2.
 
@@ -431,8 +434,15 @@ release-8.
      - ``test=resets``: a core reset and, separately, a fabric reset
        during a running program with the streams busy; the bench holds
        ``ld_ready`` and ``st_valid`` low through a core reset, and
-       transfers offered during a fabric reset must not be taken
-     - Pass at RTL and on both netlists of both levels (release-4)
+       transfers offered during a fabric reset must not be taken. A
+       fabric reset of 12 cycles while a ``START`` waits behind a gapless
+       stream of 150 instruction beats: 8 cycles later ``BUSY`` must read
+       1 and a second ``START`` must end with ERROR, and the held run
+       must give its four beats and one done.
+     - Pass at RTL and on both netlists of both levels (release-4). The
+       held ``START`` case failed at RTL before the core's busy covered
+       it (``BUSY`` read 0, the second ``START`` OKAY) and passes at RTL
+       on commit ebb2c84.
    * - R21
      - Each reset alone at its minimum length
      - ``test=resets``: a fabric reset of 12 ``fabric_clk`` cycles and a

@@ -468,9 +468,10 @@ three core edges after its done toggle. ``BUSY`` reads as a fabric pending
 bit OR the synchronized core busy. The pending bit is set by an accepted
 ``START`` write. It is cleared by a fabric reset, when the fabric sees the
 core reset, or by the done toggle, which the core sends once for each
-accepted start. After a fabric reset ``BUSY`` therefore reads 1 while the core holds a
-``START``. A ``START`` written while ``BUSY`` reads 1 ends with ERROR and is
-not sent, so the core never receives a start while it holds or runs one.
+accepted start. After a fabric reset ``BUSY`` therefore reads 1 while the
+core holds a ``START``. A ``START`` written while ``BUSY`` reads 1 ends with
+ERROR and is not sent, so the core never receives a start while it holds or
+runs one.
 
 Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one core
 period.
