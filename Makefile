@@ -17,20 +17,21 @@ TILE    := signoff/pa_tile.toml
 TOP     := signoff/murrelet_pa.toml
 RESULTS  = build/flow/$(1)/results/asap7/$(1)/base
 
-.PHONY: help ci model-test xcheck cases function early tile-place top-synth
+.PHONY: help ci model-test xcheck cases function early tile-place top-synth top-floorplan
 .PHONY: tile top signoff clean
 
 help:
-	@echo "make ci          checks of every landing (README, Testing)"
-	@echo "make model-test  pytest of the reference model"
-	@echo "make cases       regenerate tests/cases from the model"
-	@echo "make xcheck      four-state simulation: no control output unknown after reset"
-	@echo "make function    signoff lock, design, bench, coverage and mutants at both levels"
-	@echo "make tile-place  pa_tile flow through global placement and its checks"
-	@echo "make early       signoff --early on the placed tile and the top netlist"
-	@echo "make tile top    each level's flow to GDS"
-	@echo "make signoff     every level from a clean build to GDS, then signoff and the own checks"
-	@echo "make views       hand-off views of both levels, their manifest and read-back check"
+	@echo "make ci             checks of every landing (README, Testing)"
+	@echo "make model-test     pytest of the reference model"
+	@echo "make cases          regenerate tests/cases from the model"
+	@echo "make xcheck         four-state simulation: no control output unknown after reset"
+	@echo "make function       signoff lock, design, bench, coverage and mutants at both levels"
+	@echo "make tile-place     pa_tile flow through global placement and its checks"
+	@echo "make early          signoff --early on the placed tile and the top netlist"
+	@echo "make top-floorplan  murrelet_pa floorplan on the placed tile's views and its floorplan check"
+	@echo "make tile top       each level's flow to GDS"
+	@echo "make signoff        every level from a clean build to GDS, then signoff and the own checks"
+	@echo "make views          hand-off views of both levels, their manifest and read-back check"
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -76,11 +77,18 @@ early: tile-place top-synth
 	$(SIGNOFF) run $(TILE) --early $(call RESULTS,pa_tile)/3_place.odb -j $(JOBS) --out build/signoff/ci/pa_tile.early
 	$(SIGNOFF) run $(TOP) --early $(call RESULTS,murrelet_pa)/1_2_yosys.v -D tile_views=build/flow/pa_tile/results/asap7/pa_tile/placed -j $(JOBS) --out build/signoff/ci/murrelet_pa.early
 
+# The top's floorplan stage on the netlist that top-synth left, then its
+# macros, keep-out, rows, pins, routing layers and grid
+top-floorplan: tile-place top-synth
+	$(MAKE) -C flow murrelet_pa-floorplan PA_TILE_VIEWS=$(CURDIR)/build/flow/pa_tile/results/asap7/pa_tile/placed
+	openroad -python -exit scripts/check_floorplan_top.py $(call RESULTS,murrelet_pa)/2_floorplan.odb \
+	  flow/murrelet_pa/config.mk floorplan
+
 # ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
 
-ci: model-test xcheck function early
+ci: model-test xcheck function early top-floorplan
 
 # ----------------------------------------------------------------------------
 # Sign-off

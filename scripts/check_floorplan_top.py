@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan_top.py : floorplan and scan targets of the placed top
+# check_floorplan_top.py : floorplan and scan targets of the top
 # ============================================================================
 
-# Run as: openroad -python -exit scripts/check_floorplan_top.py DATABASE.odb CONFIG.mk [routed]
+# Run as: openroad -python -exit scripts/check_floorplan_top.py DATABASE.odb CONFIG.mk [floorplan|routed]
 
 import re
 import sys
@@ -50,10 +50,16 @@ def inside(a, b):
         a[2] <= b[2] + TOLERANCE and a[3] <= b[3] + TOLERANCE
 
 
-if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["routed"]):
-    sys.exit("usage: check_floorplan_top.py DATABASE.odb CONFIG.mk [routed]")
+if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["floorplan"], ["routed"]):
+    sys.exit("usage: check_floorplan_top.py DATABASE.odb CONFIG.mk [floorplan|routed]")
 odb_path, config_path = sys.argv[1:3]
 routed = sys.argv[3:] == ["routed"]
+
+# The floorplan stage's database holds macros, rows, blockages, pins, tap
+# cells and the grid, but the netlist's cells are not yet placed and the
+# chains not yet stitched.
+floorplan = sys.argv[3:] == ["floorplan"]
+
 for path in (odb_path, config_path):
     if not Path(path).is_file():
         sys.exit(f"check_floorplan_top: {path} is missing")
@@ -212,10 +218,16 @@ for key, inst in srams.items():
 # Standard cells
 # ----------------------------------------------------------------------------
 
+# At floorplan only the tap cells are fixed. Tie cells already stand beside
+# their loads, some of them at the tiles' pins, but the placer moves them.
 cell_area = 0.0
+movable = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
+        continue
+    if floorplan and inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+        movable += 1
         continue
     box = box_um(inst.getBBox())
     cell_area += (box[2] - box[0]) * (box[3] - box[1])
@@ -239,7 +251,15 @@ for row in block.getRows():
     for channel in channels:
         if overlap(box, channel):
             fail(f"row {row.getName()} crosses a channel")
-print(f"band cells {cell_area:.1f} um2 in {row_area:.1f} um2 of rows, {100 * cell_area / row_area:.1f}%")
+    if keep_out and overlap(box, keep_out):
+        fail(f"row {row.getName()} crosses the keep-out")
+if row_area == 0:
+    fail("the database has no rows")
+elif floorplan:
+    print(f"band rows {row_area:.1f} um2, {cell_area:.1f} um2 of fixed cells")
+    print(f"not checked at floorplan: placement of {movable} movable standard cells, and utilization")
+else:
+    print(f"band cells {cell_area:.1f} um2 in {row_area:.1f} um2 of rows, {100 * cell_area / row_area:.1f}%")
 
 for channel in channels:
     if not any(not b.isSoft() and inside(channel, box_um(b.getBBox())) for b in block.getBlockages()):
@@ -250,14 +270,23 @@ for channel in channels:
 # ----------------------------------------------------------------------------
 
 ahb_left, ahb_right = tile_box[1][2], tile_box[2][0]
+port_groups = {"stream": 0, "AHB": 0, "scan": 0}
 for term in block.getBTerms():
     name = term.getName()
     if term.getSigType() in ("POWER", "GROUND"):
         continue
+    if re.match(r"(ld|st)_", name):
+        port_groups["stream"] += 1
+    elif re.match(r"(ahb_|irq$)", name):
+        port_groups["AHB"] += 1
+    elif name.startswith("scan_"):
+        port_groups["scan"] += 1
     pins = term.getBPins()
     if not pins:
         fail(f"port {name} has no pin")
         continue
+    if not any(pin.getBoxes() for pin in pins):
+        fail(f"port {name} has no pin shape")
     for pin in pins:
         for shape in pin.getBoxes():
             layer = shape.getTechLayer().getName()
@@ -273,6 +302,10 @@ for term in block.getBTerms():
                 fail(f"AHB port {name} is not on the south edge at the channel between tiles 1 and 2")
             if name.startswith("scan_") and not west:
                 fail(f"scan port {name} is not on the west edge")
+for group, count in port_groups.items():
+    if count == 0:
+        fail(f"the database has no {group} ports")
+print("ports: " + ", ".join(f"{count} {group}" for group, count in port_groups.items()))
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -303,6 +336,8 @@ for net in block.getNets():
 for layer in SUPPLY_LAYERS + (TOP_SIGNAL_LAYER,):
     if layer not in supply_layers:
         fail(f"the power grid has no straps on {layer}")
+strap_layers = " ".join(sorted(supply_layers)) or "no layer"
+print(f"MAX_ROUTING_LAYER {match.group(1) if match else 'not set'}, supply straps on {strap_layers}")
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -357,48 +392,51 @@ scan_inputs = sorted((t for t in block.getBTerms() if re.match(r"scan_in\[\d+\]$
                      key=lambda t: int(re.search(r"\d+", t.getName()).group()))
 if len(scan_inputs) != 16:
     fail(f"{len(scan_inputs)} scan inputs, 16 expected")
-for port in scan_inputs:
-    chain = int(re.search(r"\d+", port.getName()).group())
-    net, visited, clock, previous, latches, length = port.getNet(), [], None, "port", 0, 0
-    end = None
-    for _ in range(100000):
-        loads = scan_loads(net)
-        if len(loads) != 1:
-            fail(f"chain {chain} forks or stops after {length} cells ({len(loads)} scan loads)")
-            break
-        kind, term = loads[0]
-        if kind == "port":
-            end = term.getName()
-            break
-        inst = term.getInst()
-        if kind == "tile":
-            index = int(re.search(r"u_tile_(\d+)$", inst.getName()).group(1))
-            visited.append(index)
-            element_clock = clock_root(inst.findITerm("core_clk").getNet())
-            bit = re.search(r"\[(\d+)\]", term.getMTerm().getName()).group(1)
-            next_net = inst.findITerm(f"scan_out[{bit}]").getNet()
-        else:
-            element_clock = clock_root(inst.findITerm("CLK").getNet())
-            next_net = inst.findITerm("QN" if kind == "flop" else "Q").getNet()
-            if kind == "flop":
-                if inst.getName() in chained:
-                    fail(f"chain {chain} passes {inst.getName()} twice")
-                    break
-                chained.add(inst.getName())
+if floorplan:
+    print("not checked at floorplan: scan chains, which are stitched at global placement")
+else:
+    for port in scan_inputs:
+        chain = int(re.search(r"\d+", port.getName()).group())
+        net, visited, clock, previous, latches, length = port.getNet(), [], None, "port", 0, 0
+        end = None
+        for _ in range(100000):
+            loads = scan_loads(net)
+            if len(loads) != 1:
+                fail(f"chain {chain} forks or stops after {length} cells ({len(loads)} scan loads)")
+                break
+            kind, term = loads[0]
+            if kind == "port":
+                end = term.getName()
+                break
+            inst = term.getInst()
+            if kind == "tile":
+                index = int(re.search(r"u_tile_(\d+)$", inst.getName()).group(1))
+                visited.append(index)
+                element_clock = clock_root(inst.findITerm("core_clk").getNet())
+                bit = re.search(r"\[(\d+)\]", term.getMTerm().getName()).group(1)
+                next_net = inst.findITerm(f"scan_out[{bit}]").getNet()
             else:
-                latches += 1
-        if clock is not None and element_clock != clock and previous not in ("latch", "tile"):
-            fail(f"chain {chain} changes from {clock} to {element_clock} at {inst.getName()} without a lockup latch")
-        clock, previous, net, length = element_clock, kind, next_net, length + 1
-    expected_tiles = [0, 1, 2, 3] if chain < 8 else [4, 5, 6, 7]
-    if visited != expected_tiles:
-        fail(f"chain {chain} passes tiles {visited}, not {expected_tiles}")
-    if end != f"scan_out[{chain}]":
-        fail(f"chain {chain} ends at {end}")
-    print(f"chain {chain:2d}: {length} cells, tiles {visited}, {latches} lockup latches, ends at {end}")
-missing = flops - chained
-if missing:
-    fail(f"{len(missing)} scan flip-flops are in no chain, for example {sorted(missing)[0]}")
+                element_clock = clock_root(inst.findITerm("CLK").getNet())
+                next_net = inst.findITerm("QN" if kind == "flop" else "Q").getNet()
+                if kind == "flop":
+                    if inst.getName() in chained:
+                        fail(f"chain {chain} passes {inst.getName()} twice")
+                        break
+                    chained.add(inst.getName())
+                else:
+                    latches += 1
+            if clock is not None and element_clock != clock and previous not in ("latch", "tile"):
+                fail(f"chain {chain} changes from {clock} to {element_clock} at {inst.getName()} without a lockup latch")
+            clock, previous, net, length = element_clock, kind, next_net, length + 1
+        expected_tiles = [0, 1, 2, 3] if chain < 8 else [4, 5, 6, 7]
+        if visited != expected_tiles:
+            fail(f"chain {chain} passes tiles {visited}, not {expected_tiles}")
+        if end != f"scan_out[{chain}]":
+            fail(f"chain {chain} ends at {end}")
+        print(f"chain {chain:2d}: {length} cells, tiles {visited}, {latches} lockup latches, ends at {end}")
+    missing = flops - chained
+    if missing:
+        fail(f"{len(missing)} scan flip-flops are in no chain, for example {sorted(missing)[0]}")
 
 # ----------------------------------------------------------------------------
 # Keep-out on the routed design
