@@ -75,7 +75,10 @@ No check was skipped. The checks below reported n/a in release-8, as in release-
 CI runs `make ci`: the model's tests, the four-state simulation,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the tile's flow through global placement with its floorplan and scan
-checks, and `signoff run --early` at both levels. `make tile` and
+checks, `signoff run --early` at both levels, and the top's floorplan
+stage on the placed tile's views, held to the floorplan targets by
+`scripts/check_floorplan_top.py` (keep-out, macro orientation and pin-edge
+clearance, pin sides, rows, routing layers and grid). `make tile` and
 `make top` take each level to GDS, and `make help` lists every target. A
 release is signed off in a fresh clone of its commit, with the locked
 files beside it:

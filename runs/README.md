@@ -62,6 +62,7 @@ dash marks a figure that the run did not produce.
 | release-7 | both | make signoff from a clean clone of da99a03, moved to a3e32d5 (pending only) before the top's sign-off: tile as release-4, SIGNOFF PASS (28); top with the narrowed SI exception and the ECO stage's 25 ps tile-output hold margin, SIGNOFF PASS (30); every own check passes (flat hold +4.77, shift +2.77); views; 5 h 25 min | tile +15.0; top +9.18 | - | tile +4.8 (shift +2.8); top +7.81, shift +5.81 | 0 | 0 | tile 3,660 (52.12%) | tile 26,421; top 18,454 | release_4.rst |
 | early-views-1 | both | release-7's routed tile and top (3 and 4 threads, trial): early SS and FF tile views written from the tile timed flat; read-back of all four views; top on each sign-off view against flat timing | - | - | view less flat +1.49 FF hold (late view +10.57) | - | - | - | - | early_views_1.rst |
 | release-8 | both | release 1.1: make signoff from a clean clone of b94fc0b, nothing beside it: tile as release-4, SIGNOFF PASS (28), views with early companions; top built and signed off on the early FF and late SS tile views, ECO tile-output margin 12 ps, SIGNOFF PASS (30); every own check passes; views and their bad inputs; 5 h 38 min | tile +15.0; top +13.99 | - | tile +4.8 (shift +2.8); top +9.16, shift +7.16 | 0 | 0 | tile 3,660 (52.12%); top 2,520 std cells | tile 26,421; top 18,326 | release_5.rst |
+| floorplan-check-1 | murrelet_pa | the top's floorplan stage on the placed tile's views (3 threads, beside release-9), the floorplan check in its floorplan mode, nine bad inputs; placed mode on a placed top | - | - | - | - | - | 130.8 fixed cells in 17,632.7 um2 of rows | - | floorplan_check_1.rst |
 
 ## 2 Records, excerpts and pictures
 
