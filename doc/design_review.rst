@@ -108,8 +108,11 @@ their plusargs (``test=review`` is the run ``+test=review``).
      - medium
      - Keep-out near the tile 2/3 channel line, instruction SRAM west of
        centre, pin edges facing 10 um of free area.
-     - Floorplan check of the top in CI (keep-out, orientation, pin-edge
-       clearance).
+     - ``make floorplan-top`` at sign-off, on the final routed database
+       (keep-out against every instance, signal wire and supply wire,
+       SRAM orientation and pin-edge clearance, pin sides, routing layers,
+       chains); ``make top-floorplan`` in CI, the top's floorplan stage
+       held to the same targets by ``scripts/check_floorplan_top.py``.
    * - 12
      - A goal on ``dot_cycles`` would find no figure.
      - medium
@@ -285,16 +288,18 @@ checks by their make target or script, and bench runs by their plusargs.
 Every landing runs ``make ci``: the model's tests, the four-state
 simulation, ``signoff run --only lock,design,bench,coverage,mutants`` at
 both levels, the tile's flow through placement with ``check_place.tcl`` and
-``scripts/check_floorplan.py``, and ``signoff run --early`` at both levels.
+``scripts/check_floorplan.py``, ``signoff run --early`` at both levels,
+and the top's floorplan stage on the placed tile's views with
+``scripts/check_floorplan_top.py`` (``make top-floorplan``).
 Release-4 is the ``make signoff`` from a clean clone behind release 1.0,
 on the frozen outline. Its top figures rest on the typical-only SRAM view,
 so they are estimates. Figures for a group of ports were read by
 ``scripts/probes/port_margins.py`` on the netlists and parasitics that
 sign-off extracted in release-4; the worst figure of each level is
-sign-off's own. Rows that name release-8, the latest whole run and
-release 1.1, give its figures (runs/release_5.rst), in which both levels
+sign-off's own. Rows that name release-10, the latest whole run and
+release 1.2, give its figures (runs/release_6.rst), in which both levels
 are signed off; the tile's figures are the same in release-4 to
-release-8.
+release-10.
 
 .. list-table::
    :header-rows: 1
@@ -309,13 +314,13 @@ release-8.
        setup uncertainty
      - ``signoff`` checks ``sdc`` (period, uncertainty and derates at three
        corners) and ``slack`` (setup in ``func`` at SS), both levels
-     - Tile +15.0 ps; top +13.99 ps at tile 7's ``ins_r_en`` and +38.83
-       ps at the worst output, ``st_valid`` (release-8)
+     - Tile +15.0 ps; top +6.35 ps at tile 7's ``ins_red_sub`` and +5.88
+       ps at the worst output, ``st_data[1]`` (release-10)
    * - R2
      - Hold at FF with 8 ps of uncertainty
      - ``signoff`` checks ``sdc`` and ``slack`` (hold in ``func`` at FF),
        both levels
-     - Tile +4.8 ps, top +9.16 ps (release-8)
+     - Tile +4.8 ps, top +5.83 ps (release-10)
    * - R3
      - ``fabric_clk`` at 2.5 ns, 75 ps and 10 ps of uncertainty,
        asynchronous to ``core_clk``
@@ -332,13 +337,13 @@ release-8.
        unconstrained endpoint) and ``slack``; ``check_place.tcl`` in both
        modes in CI
      - ``shift``: tile setup +4,566.5 ps and hold +2.8 ps; top setup
-       +4,296.8 ps and hold +7.16 ps (release-8)
+       +4,288.4 ps and hold +3.83 ps (release-10)
    * - R5
      - Load stream inputs 375 ps, store stream outputs 420 ps
      - ``signoff`` check ``slack`` (input and output items) against the
        limits' port budgets
      - Load stream +71.4 ps setup and +9.6 ps hold (release-4); store
-       stream outputs at least +38.83 ps, the worst output (release-8)
+       stream outputs at least +5.88 ps, the worst output (release-10)
    * - R6
      - AHB-Lite inputs and outputs 1.25 ns
      - ``signoff`` check ``slack``
@@ -354,7 +359,7 @@ release-8.
      - Registers on port paths within 5% of the period of their mean
        arrival
      - ``signoff`` check ``clocks`` (``port_skew``)
-     - Tile 13.5 ps; top 42.9 ps against 46.9 ps (release-8)
+     - Tile 13.5 ps; top 42.9 ps against 46.9 ps (release-10)
    * - R9
      - Tile utilization 52% after routing
      - ``make tile-utilization`` at sign-off (52% within 2 points);
@@ -363,9 +368,8 @@ release-8.
      - 52.12% routed on the frozen outline (release-4)
    * - R10
      - Plain channels between tiles, at most 10 um
-     - ``make channel-width`` at sign-off; ``scripts/check_floorplan_top.py``
-       (width, and no cell in a channel) with the top's flow through
-       placement, outside CI
+     - ``make channel-width`` at sign-off; ``make floorplan-top`` (no
+       cell in a channel) on the final routed database at sign-off
      - Six channels of 9.906 to 9.954 um (release-4)
    * - R11
      - Tiles route on M1 to M6, the top on M1 to M7, M8 and M9 carry
@@ -379,11 +383,11 @@ release-8.
        top, each SRAM at 3 mW
      - ``signoff`` check ``ir`` at both levels, with the bump plan as
        ``power.sources`` and ``power.macro_mw`` in the limits
-     - Tile 0.397%, top 1.58% (release-8, top an estimate)
+     - Tile 0.397%, top 1.48% (release-10, top an estimate)
    * - R13
      - SLVT at most 25% of the cells of each level
      - ``make slvt-share`` at sign-off; ``check_place.tcl`` in CI
-     - Tile 0.87%, top 9.02% (release-8)
+     - Tile 0.87%, top 8.17% (release-10)
    * - R14
      - Full scan
      - ``scripts/scan_sim/run.py`` (``make scan-tile``, ``make
@@ -439,10 +443,9 @@ release-8.
        stream of 150 instruction beats: 8 cycles later ``BUSY`` must read
        1 and a second ``START`` must end with ERROR, and the held run
        must give its four beats and one done.
-     - Pass at RTL and on both netlists of both levels (release-4). The
-       held ``START`` case failed at RTL before the core's busy covered
-       it (``BUSY`` read 0, the second ``START`` OKAY) and passes at RTL
-       on commit ebb2c84.
+     - Pass at RTL and on both netlists of both levels (release-10); the
+       held ``START`` case is the top's. It failed at RTL before the core's busy covered
+       it (``BUSY`` read 0, the second ``START`` OKAY).
    * - R21
      - Each reset alone at its minimum length
      - ``test=resets``: a fabric reset of 12 ``fabric_clk`` cycles and a
@@ -473,7 +476,7 @@ release-8.
      - Single resets pass (release-4). Both resets together pass in the
        bench at RTL on commit 1487991 with the sweep added, at both
        levels, and in ``gatesim`` of both levels on release-7's netlists; in
-       release-8 the bench and ``gatesim`` passed at both levels
+       release-10 the bench and ``gatesim`` passed at both levels
        (16 and 24 runs at the top, 15 and 24 in the tile).
    * - R24
      - An access in the first cycle after each reset ends

@@ -220,13 +220,15 @@ release-4 found no net above M6 in the tile and none above M7 at the top.
 The chip's process and temperature monitor sits in a 25 x 25 um keep-out
 in the band, east of centre, on the line of the channel between tiles 2
 and 3. The block places no cell there and has a routing blockage over it
-on every routing layer. The power grid is cut around it as well. In
-release-4's routed top no instance, signal wire or supply wire overlaps it:
-0 of 86,884 instances in the database, and 0 of 419,543 signal and 0 of
-63,809 supply wire segments in the routed DEF, read by a script that is
-not part of the repository. Only the monitor and its own
-connections, which the chip provides, may enter it. The block has no pin
-for the monitor.
+on every routing layer. The power grid is cut around it as well.
+``make signoff`` holds the final routed database of the top, the one that
+sign-off reads, to this with ``make floorplan-top``
+(``scripts/check_floorplan_top.py`` in its routed mode), which fails on
+any instance, signal wire shape or supply wire shape that overlaps the
+keep-out. In run release-10 it found none: 0 of 86,883 instances, 0 of
+393,839 signal wire shapes and 0 of 63,809 supply wire shapes. Only the
+monitor and its own connections, which the chip provides, may enter the
+keep-out. The block has no pin for the monitor.
 
 4 Clocks, resets and test
 =========================
@@ -518,9 +520,9 @@ Worst of the twelve channel links          +331.4 ps       +111.3 ps
 Scan links between tiles (``shift``)       +4,301.4 ps     +5,158.8 ps
 =========================================  ==============  =============
 
-In release-8 flat timing passed every setup (``func`` SS +0.18 ps, from
-the input port ``ld_valid``), every link, and hold at FF at +4.77 ps
-(``func``) and +2.77 ps (``shift``) (runs/release_5.rst). In release-6 it missed hold at FF by
+In release-10 flat timing passed every setup (``func`` SS +10.42 ps, from
+the input port ``st_ready``), every link, and hold at FF at +4.77 ps
+(``func``) and +2.77 ps (``shift``) (runs/release_6.rst). In release-6 it missed hold at FF by
 2.12 ps (``func``) and 4.12 ps (``shift``) on paths from the tiles'
 ``acc_sum`` outputs into ``u_final_add.held``, which the top's sign-off
 passed at +7.9 and +5.9 ps, because the view then gave each output only
@@ -567,8 +569,8 @@ Flat timing also reads the top on the tile's sign-off view at each corner
 and compares it with the flat reading at the 100 worst top endpoints behind
 the tiles' outputs, on the side that the view carries: hold at FF and setup
 at SS, in both modes. The tolerance at an endpoint is 1 ps and 1% of the
-arrival there. In release-8 the view read hold at FF within 1.45 ps of
-flat timing and setup at SS within 1.99 ps. On release-7's build with
+arrival there. In release-10 the view read hold at FF within 1.46 ps of
+flat timing and setup at SS within 1.97 ps. On release-7's build with
 early views written by this generator (trial early-views-1,
 runs/early_views_1.rst), the view read
 hold at FF at most 1.49 ps kinder than flat timing (tolerance 4.10 ps, at
@@ -584,18 +586,19 @@ the tile's ports.
 7.1 Open items
 --------------
 
-Both levels are signed off in release-8, which is release 1.1: one
+Both levels are signed off in release-10, which is release 1.2: one
 ``make signoff`` from a clean clone gave ``SIGNOFF PASS`` for the tile (28
-checks, as in release-4 to release-7) and for the top (30 checks), and
-every own check passed (runs/release_5.rst). ``signoff/pending`` is empty.
+checks, as in release-4 to release-8) and for the top (30 checks), and
+every own check passed (runs/release_6.rst). ``signoff/pending`` is empty.
 The top's figures rest on the typical-only SRAM model, so they are
 estimates.
 
-Margins that passed thinly in release-8: port-register skew 42.91 ps
-against 46.875 ps, flat setup at SS +0.18 ps at the input port
-``ld_valid``, which sign-off passes with at least +13.99 ps, and flat
-``shift`` hold +2.77 ps inside the tile. The tiles' clock pins (12.65 ps
-apart at FF) and the tile inputs' slew (45.57 ps) are no longer thin.
+Margins that passed thinly in release-10: the top's setup at SS (+5.88 ps
+at the output ``st_data[1]``, +6.35 ps at a register), its hold at FF
+(+5.83 ps in ``func`` and +3.83 ps in ``shift``, at the input
+``ld_data[91]``), port-register skew 42.87 ps against 46.875 ps, and flat
+``shift`` hold +2.77 ps inside the tile. Flat setup at SS (+10.42 ps) is
+no longer thin.
 
 7.2 Running sign-off
 --------------------
@@ -604,10 +607,10 @@ apart at FF) and the tile inputs' slew (45.57 ps) are no longer thin.
 to GDS with their ECO stages, and runs ``signoff`` on both levels and the
 project's own checks: ``make scan-in-loads``, ``make scan-enable``, the
 scan shift simulation through every chain, the four-state simulation, flat
-timing, routed tile utilization, channel width, SLVT share and clock
-reports. Release-7 took
-5 h 25 min, against a goal of 5 h, and ended with exit status 0
-(release-6: 4 h 53 min).
+timing, routed tile utilization, channel width, SLVT share, clock reports
+and the top's floorplan on its final routed database (``make
+floorplan-top``). Release-10 took 2 h 48 min, against a goal of 5 h, and
+ended with exit status 0 (release-8: 5 h 38 min on the same settings).
 ``make signoff-checks`` runs the same checks on an existing build. ``make
 views`` then builds the set of section 2 from the final databases. Only a
 run that gives ``SIGNOFF PASS`` at both levels, with every own check

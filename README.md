@@ -8,12 +8,12 @@ sequencer, nine 256x64 SRAMs, the feeders, the final adder, two 128-bit
 streams and an AHB-Lite slave. It computes exact dot
 products of one- to eight-bit two's-complement operands.
 
-<img src="runs/murrelet_pa_routed.png" alt="Routed top level, run release-8" width="480">
+<img src="runs/murrelet_pa_routed.png" alt="Routed top level, run release-10" width="480">
 
 ## 1 Targets and results
 
-The figures below are from run release-8 (release 1.1), one `make signoff`
-from a clean clone of commit b94fc0b (runs/release_5.rst). Figures marked (est.) rest on
+The figures below are from run release-10 (release 1.2), one `make signoff`
+from a clean clone of commit bfeec1f (runs/release_6.rst). Figures marked (est.) rest on
 the typical-only SRAM model and are estimates.
 
 | Target | Limit | Measured |
@@ -22,44 +22,48 @@ the typical-only SRAM model and are estimates.
 | Bench on RTL and both netlists | all pass | tile 15 and 24, top 16 and 24 runs |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 99.4% |
 | Mutants caught, all and control | 85%, 70% | 100%, 100% at both levels |
-| Setup at SS, hold at FF (func, shift) | not negative | tile +15.0, +4.8, +2.8 ps; top +13.99, +9.16, +7.16 ps (est.) |
-| Flat timing, setup and hold (func, shift) | not negative | +0.18, +4.77, +2.77 ps (est.) |
+| Setup at SS, hold at FF (func, shift) | not negative | tile +15.0, +4.8, +2.8 ps; top +5.88, +5.83, +3.83 ps (est.) |
+| Flat timing, setup and hold (func, shift) | not negative | +10.42, +4.77, +2.77 ps (est.) |
 | Tile cells after synthesis | 48,000 planned | 25,000 |
 | Routed tile utilization | 52% | 52.12% |
 | Die area, tile and top (um2) | 7,414 to 7,460; 99,322 to 99,920 | 7,451; 99,821 |
-| SLVT share | 25% | tile 0.87%, top 9.02% |
+| SLVT share | 25% | tile 0.87%, top 8.17% |
 | Channels between tiles | 10 um | 9.906 to 9.954 um |
-| Static IR drop, tile and top | 0.5%, 2.5% | 0.397%, 1.58% (est.) |
+| Static IR drop, tile and top | 0.5%, 2.5% | 0.397%, 1.48% (est.) |
 | DRC and LVS | clean | clean at both levels |
 | Scan shift, every chain | all | 8 of 8 (tile), 16 of 16 (top) |
-| Clock-pin slew at TT | 60 ps | tile 32.1 ps, top 26.7 ps |
-| Tile clock pins apart at FF | 30 ps | 12.65 ps |
+| Clock-pin slew at TT | 60 ps | tile 32.1 ps, top 30.1 ps |
+| Tile clock pins apart at FF | 30 ps | 11.57 ps |
 | Port-register skew at SS | 46.9 ps | tile 13.5 ps, top 42.9 ps |
-| Slew at tile data inputs | 50 ps | 45.57 ps |
+| Slew at tile data inputs | 50 ps | 44.58 ps |
 
 ## 2 Sign-off
 
-Both levels are signed off in release-8. `signoff` gave `SIGNOFF PASS`
+Both levels are signed off in release-10. `signoff` gave `SIGNOFF PASS`
 for pa_tile (28 checks) and murrelet_pa (30 checks), and every own check
 of `make signoff` passed: scan-in loads, scan enable, scan shift, the
 four-state simulation, flat timing, tile utilization, channel width, SLVT
-share and clock reports. `signoff/pending` is empty.
+share, clock reports and the top's floorplan on its final routed database
+(`make floorplan-top`: keep-out against every instance, signal wire and
+supply wire, SRAM orientation and pin-edge clearance, pin sides, routing
+layers, chains). `signoff/pending` is empty.
 
 The tile's views carry both sides of timing. Sign-off and the top's flow
 read the SS view with the latest clock-to-output, for setup, and the FF
 view with the earliest, for hold. Hold at SS and setup at FF are therefore
 read from a view that carries the other side, so flat timing is the check
-of those two. It passed them in release-8 (hold at SS +14.03 ps, setup at
-FF +211.40 ps), and it read the top on the views within 1.45 ps of its
+of those two. It passed them in release-10 (hold at SS +10.21 ps, setup at
+FF +167.35 ps), and it read the top on the views within 1.46 ps of its
 own reading behind the tiles' outputs (hold at FF, tolerance 4.10 ps).
 
-Thin margins remain at port-register skew (42.91 ps against 46.875 at
-`u_st_stream.read_copy[11]`), flat setup at SS (+0.18 ps from the input
-port `ld_valid`, a path that sign-off passes with at least +13.99 ps) and
-flat shift hold (+2.77 ps, inside the tile), and `make signoff` took
-5 h 38 min against its 5 h goal, with nothing else running on the machine.
+Thin margins remain at the top's setup at SS (+5.88 ps at the output
+`st_data[1]`), its hold at FF (+5.83 ps in func and +3.83 ps in shift, at
+the input `ld_data[91]`), port-register skew (42.87 ps against 46.875 at
+`u_reset.core_rst`) and flat shift hold (+2.77 ps, inside the tile).
+`make signoff` took 2 h 48 min against its 5 h goal, with nothing else
+running on the machine until `make views` started beside its last check.
 
-No check was skipped. The checks below reported n/a in release-8, as in release-7.
+No check was skipped. The checks below reported n/a in release-10, as in release-7 and release-8.
 
 | Check | Level | Reason |
 |---|---|---|
@@ -98,7 +102,17 @@ KLayout and Python 3 with pytest. Its ASAP7 platform supplies the cells and
 
 ## 5 Release notes
 
-Release 1.1 (tag `release-1.1`, run release-8) is the signed-off design
+Release 1.2 (tag `release-1.2`, commit bfeec1f, run release-10) is the
+signed-off design. `STATUS.BUSY` now also reads 1 while a `START` is held
+in the core, so it stays 1 across a fabric reset until the held run ends,
+and a second `START` then ends with ERROR; the bench's reset test has
+that case. `make signoff` checks the top's floorplan targets, the
+keep-out among them, on the final routed database, and `make ci` runs the
+top's floorplan stage with the same check. The top's threshold swap and
+the tile's ECO stage read each corner's parasitics before the SDC, as
+sign-off does.
+
+Release 1.1 (tag `release-1.1`, run release-8) was the signed-off design
 with hand-off views that are true on both sides of timing. Each corner of
 the tile has a late view (latest clock-to-output) and an early one
 (earliest), and `make views` hands off all four. Sign-off and the top's

@@ -63,22 +63,25 @@ dash marks a figure that the run did not produce.
 | early-views-1 | both | release-7's routed tile and top (3 and 4 threads, trial): early SS and FF tile views written from the tile timed flat; read-back of all four views; top on each sign-off view against flat timing | - | - | view less flat +1.49 FF hold (late view +10.57) | - | - | - | - | early_views_1.rst |
 | release-8 | both | release 1.1: make signoff from a clean clone of b94fc0b, nothing beside it: tile as release-4, SIGNOFF PASS (28), views with early companions; top built and signed off on the early FF and late SS tile views, ECO tile-output margin 12 ps, SIGNOFF PASS (30); every own check passes; views and their bad inputs; 5 h 38 min | tile +15.0; top +13.99 | - | tile +4.8 (shift +2.8); top +9.16, shift +7.16 | 0 | 0 | tile 3,660 (52.12%); top 2,520 std cells | tile 26,421; top 18,326 | release_5.rst |
 | floorplan-check-1 | murrelet_pa | the top's floorplan stage on the placed tile's views (3 threads, beside release-9), the floorplan check in its floorplan mode, nine bad inputs; placed mode on a placed top | - | - | - | - | - | 130.8 fixed cells in 17,632.7 um2 of rows | - | floorplan_check_1.rst |
+| release-9 | both | make signoff from a clean clone of a1ba833 (held-START busy, parasitics before the SDC, floorplan-top at sign-off), beside floorplan-check-1 and a CI run: tile SIGNOFF PASS (28); top SIGNOFF FAIL (29 passed) on the record alone (excepted endpoints 2615 against release-8's 2627); every own check passes, floorplan-top among them; views; about 3 h 11 min; its figures then recorded | tile +15.0; top +5.88 | - | tile +4.8 (shift +2.8); top +5.83, shift +3.83 | 0 | 0 | tile 3,660 (52.12%); top 2,496 std cells | tile 26,421; top 18,008 | release_6.rst |
+| release-10 | both | release 1.2: make signoff from a clean clone of bfeec1f, nothing beside it: layout the same as release-9's byte for byte; tile SIGNOFF PASS (28); top SIGNOFF PASS (30); every own check passes; views and their bad inputs; 2 h 48 min | tile +15.0; top +5.88 | - | tile +4.8 (shift +2.8); top +5.83, shift +3.83 | 0 | 0 | tile 3,660 (52.12%); top 2,496 std cells | tile 26,421; top 18,008 | release_6.rst |
 
 ## 2 Records, excerpts and pictures
 
 The whole sign-off runs and the project's own checks on tile-eco-1 and
 top-route-1 are in signoff_1.rst. Those of the clean-clone runs are in
 signoff_2.rst, signoff_3.rst, signoff_4.rst and release_1.rst to
-release_5.rst, whose sign-off excerpts are release_4_*.txt to
-release_8_*.txt. `scripts/runs/excerpt.py` writes these excerpts from the
-sign-off reports, and views_1.txt to views_5.txt are the hand-off view
-manifests of release-4 to release-8. signoff.csv is the record of figures
+release_6.rst, whose sign-off excerpts are release_4_*.txt to
+release_8_*.txt and release_10_*.txt. `scripts/runs/excerpt.py` writes these excerpts from the
+sign-off reports, and views_1.txt to views_6.txt are the hand-off view
+manifests of release-4 to release-8 and of release-10. signoff.csv is the record of figures
 that the `record` check compares each run with.
 
 The pictures are `pa_tile_placed.png` (release-4, cells coloured by unit),
-`pa_tile_routed.png` (release-8 after the tile's ECO stage),
+`pa_tile_routed.png` (release-9 after the tile's ECO stage),
 `murrelet_pa_placed.png` (top-place-2) and `murrelet_pa_routed.png`
-(release-8 after the top's ECO stage). The routed pictures were drawn by
+(release-9 after the top's ECO stage; release-10's DEFs of both are the
+same byte for byte). The routed pictures were drawn by
 `flow/murrelet_pa/save_image.tcl`: the top's by
 `make -C flow murrelet_pa-image-final ROUTED_DATABASE=<eco/6_final.odb>`,
 and the tile's by the same script with `IMAGE_DATABASE` set to the tile's
@@ -92,8 +95,8 @@ They are measurements, not checks.
 
 ## 3 How the whole runs are made
 
-`make ci` took about 42 minutes on the 15-core build machine from a clean
-copy, beside other runs.
+`make ci` took 1,392 s (23 min) in CI for the landing of commit 50b2bb6,
+which added the top's floorplan stage.
 
 `make signoff` cleans the build and takes both levels to GDS: the tile with
 its ECO stage and its views, then the top on those views with its own ECO
@@ -232,8 +235,17 @@ commit b94fc0b. The tile's views gained an early companion at each corner
 (early_views_1.rst), sign-off and the top's flow read the late SS and the
 early FF view, and the ECO stage's margin at endpoints behind the tiles'
 outputs fell from 25 to 12 ps. Both levels were signed off, and the run
-took 5 h 38 min with nothing else on the machine. Its results are in the
-README's table of targets.
+took 5 h 38 min with nothing else on the machine.
+
+Release 1.2 (tag `release-1.2`) is run release-10 (release_6.rst), on
+commit bfeec1f. The core's busy level includes a `START` held in the core,
+the top's threshold swap and the tile's ECO stage read each corner's
+parasitics before the SDC, and `make signoff` checks the top's floorplan
+targets on its final routed database. Release-9, on commit a1ba833 with
+the same design and flow, failed only the record, since the RTL change
+had moved the top's figures; they were recorded from its build, and
+release-10 rebuilt the same layout and signed off both levels in
+2 h 48 min. Its results are in the README's table of targets.
 
 Router work in the tile stays high: AO221x1 is 2% of the tile's cells and
 lies under 26% of the router's second-pass violations (closure_1.rst).
