@@ -113,6 +113,8 @@ their plusargs (``test=review`` is the run ``+test=review``).
        SRAM orientation and pin-edge clearance, pin sides, routing layers,
        chains); ``make top-floorplan`` in CI, the top's floorplan stage
        held to the same targets by ``scripts/check_floorplan_top.py``.
+       Release-10: 0 of 86,883 instances, 0 of 393,839 signal and 0 of
+       63,809 supply wire shapes in the keep-out.
    * - 12
      - A goal on ``dot_cycles`` would find no figure.
      - medium
