@@ -444,10 +444,17 @@ release-10.
        fabric reset of 12 cycles while a ``START`` waits behind a gapless
        stream of 150 instruction beats: 8 cycles later ``BUSY`` must read
        1 and a second ``START`` must end with ERROR, and the held run
-       must give its four beats and one done.
+       must give its four beats and one done. ``STATUS`` read inside a
+       core reset, after the synchronizer lag, must read ``CORE_RESET``
+       alone, with ``BUSY`` and both sticky errors 0 (``test=resets`` and
+       ``test=ahb``); in ``test=ahb`` the core reset is entered with
+       ``ERR_COLLIDE`` set.
      - Pass at RTL and on both netlists of both levels (release-10); the
        held ``START`` case is the top's. It failed at RTL before the core's busy covered
-       it (``BUSY`` read 0, the second ``START`` OKAY).
+       it (``BUSY`` read 0, the second ``START`` OKAY). The sticky errors
+       inside a core reset: pass at RTL at both levels (run
+       bench-status-1), not yet run on a netlist; before the read's mask
+       covered them, a ``core_collide`` reset to 1 passed every run.
    * - R21
      - Each reset alone at its minimum length
      - ``test=resets``: a fabric reset of 12 ``fabric_clk`` cycles and a

@@ -38,7 +38,9 @@ RING_RESET = 2
 CLEAR_ERRORS = 4
 BUSY = 1
 CORE_RESET = 2
-ERR_BITS = 0x30
+ERR_COLLIDE = 0x10
+ERR_PROG_DROP = 0x20
+ERR_BITS = ERR_COLLIDE | ERR_PROG_DROP
 
 # ----------------------------------------------------------------------------
 # Script entries, one per line of <case>.cmd.hex
@@ -1044,6 +1046,7 @@ def case_review():
 
 SUM_A_PC = 0xF0
 SUM_B_PC = 0xF4
+COLLIDE_PC = 0xF8
 
 
 def sum_programs(case):
@@ -1381,8 +1384,15 @@ def case_ahb():
     case.expect(case.model_run(0))
     case.finish()
 
-    # core in reset
+    # core in reset, entered with ERR_COLLIDE set: in reset STATUS reads
+    # CORE_RESET alone, with both sticky errors clear
     case.mark(0x508)
+    collide = [pa.compute(row_a=0, row_b=1, row_d=9, d_en=1, alu=pa.ALU["XOR"], w_en=1, row_w=9),
+               pa.halt()]
+    case.load_program(COLLIDE_PC, collide)
+    case.run(COLLIDE_PC)
+    if case.models[0].status() != ERR_COLLIDE:
+        raise CaseError("the program before the core reset must set ERR_COLLIDE alone")
     case.op("CORE_RESET", flags=CHECK_IN_RESET, arg=48, mask=START_PC, data=0x77)
     core_reset_models(case)
     case.poll(STATUS, 0, CORE_RESET)

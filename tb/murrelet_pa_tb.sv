@@ -722,9 +722,10 @@ module murrelet_pa_tb;
     fall = $realtime;
 
     if ((flags & CHECK_IN_RESET) != 0) begin
-      // the fabric sees the reset within five core edges and four fabric cycles
+      // the fabric sees the reset within five core edges and four fabric
+      // cycles; the reset has cleared both sticky errors by then
       #(core_period * 6.0 + FABRIC_PERIOD * 5.0);
-      ahb_expect(REG_STATUS, 32'h2, 32'h3);
+      ahb_expect(REG_STATUS, 32'h2, 32'h33);
       ahb_write(address, data, RESP_ERROR, response);
       ahb_expect(REG_ID, ID_VALUE, '1);
     end
