@@ -453,7 +453,8 @@ release-10.
        held ``START`` case is the top's. It failed at RTL before the core's busy covered
        it (``BUSY`` read 0, the second ``START`` OKAY). The sticky errors
        inside a core reset: pass at RTL at both levels (run
-       bench-status-1), not yet run on a netlist; before the read's mask
+       bench-status-1) and in the tile's ``gatesim`` (release-11, the
+       tiles as gates); not yet run on the top's netlists; before the read's mask
        covered them, a ``core_collide`` reset to 1 passed every run.
    * - R21
      - Each reset alone at its minimum length

@@ -66,4 +66,34 @@ bench:
   equivalent and replaced.
 - murrelet_pa: bench 16 of 16; mutants 30 of 30 and 20 of 20 caught.
 
-The changed bench has not been run on a netlist in this run.
+Run release-11 (section 3) ran the changed bench on the tile's netlists,
+but not on the top's.
+
+3 Run release-11
+================
+
+Run release-11 was ``make signoff`` from a clean clone of edc2b68, in an
+``env -i`` shell with only ``PATH``, ``LANG`` and an empty ``HOME``,
+started at 02:49:57. A CI run (``.ci/run``) ran beside it for its first
+48 min. It did not finish. It was stopped by hand at 07:07:51, in the
+first optimization iteration of the top's detailed route, since it
+could not end before the landing.
+
+- The tile was taken to GDS, through its ECO stage and views. The tile's
+  detailed route took 1 h 24 min, against 36 min in release-10.
+- pa_tile: ``SIGNOFF PASS`` (27). Not applicable: lock, frozen, macros,
+  antenna, rebuilt, levels, faults. Lock was not applicable because the
+  clone has no lock folder beside it. ``make function`` in the working
+  checkout passed lock at both levels on the same sources.
+- In pa_tile's ``gatesim``, the changed bench passed 24 of 24 items on the
+  tile's synthesized and final netlists, from three random starts and from
+  all ones. ``test=resets`` and ``test=ahb`` were among the runs. The tiles
+  run as gates there, and the top's logic, ``pa_cdc`` among it, runs as
+  RTL.
+- pa_tile's record passed 15 of 15. The figures are those of release-4 to
+  release-10: setup slack +15.0 ps at SS, hold +4.8 ps (shift +2.8 ps) at
+  FF, 3,660 um2 of cells (52.12%) and 26,421 placed cells.
+- The tile's own checks passed: ``scan_in`` loads, scan shift through
+  8 of 8 chains, the clock report, and routed utilization of 52.12%.
+- murrelet_pa: not signed off in this run. The top's ``gatesim``, where
+  ``pa_cdc`` runs as gates, has not run with the changed bench.

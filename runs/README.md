@@ -66,6 +66,7 @@ dash marks a figure that the run did not produce.
 | release-9 | both | make signoff from a clean clone of a1ba833 (held-START busy, parasitics before the SDC, floorplan-top at sign-off), beside floorplan-check-1 and a CI run: tile SIGNOFF PASS (28); top SIGNOFF FAIL (29 passed) on the record alone (excepted endpoints 2615 against release-8's 2627); every own check passes, floorplan-top among them; views; about 3 h 11 min; its figures then recorded | tile +15.0; top +5.88 | - | tile +4.8 (shift +2.8); top +5.83, shift +3.83 | 0 | 0 | tile 3,660 (52.12%); top 2,496 std cells | tile 26,421; top 18,008 | release_6.rst |
 | release-10 | both | release 1.2: make signoff from a clean clone of bfeec1f, nothing beside it: layout the same as release-9's byte for byte; tile SIGNOFF PASS (28); top SIGNOFF PASS (30); every own check passes; views and their bad inputs; 2 h 48 min | tile +15.0; top +5.88 | - | tile +4.8 (shift +2.8); top +5.83, shift +3.83 | 0 | 0 | tile 3,660 (52.12%); top 2,496 std cells | tile 26,421; top 18,008 | release_6.rst |
 | bench-status-1 | murrelet_pa | bench at RTL (4 threads): STATUS inside a core reset read with the sticky errors, core reset entered with ERR_COLLIDE set; three hand-placed mutants against the bench before and after; make function at both levels | - | - | - | - | - | - | - | bench_status_1.rst |
+| release-11 | both | make signoff from a clean clone of edc2b68 (changed bench), beside a CI run for its first 48 min: tile to GDS, ECO and views (detailed route 1 h 24 min), SIGNOFF PASS (27; lock not applicable in the clone), gatesim 24 of 24 with the changed bench, own checks pass; top stopped by hand in its detailed route after 4 h 18 min | tile +15.0 | - | tile +4.8 (shift +2.8) | 0 | 0 | tile 3,660 (52.12%) | tile 26,421 | bench_status_1.rst |
 
 ## 2 Records, excerpts and pictures
 
@@ -253,7 +254,9 @@ sticky errors under its mask, and `test=ahb` enters that reset with
 `ERR_COLLIDE` set (bench_status_1.rst). A `core_collide` or
 `core_prog_drop` that resets to 1, and an `err_collide` that a core reset
 leaves set, each passed every run of the earlier bench and fail the changed
-one. The RTL is unchanged.
+one. The RTL is unchanged. Run release-11 passed the tile's sign-off with
+the changed bench, and was stopped in the top's detailed route, so the
+top's gate-level runs of it are still to come.
 
 Router work in the tile stays high: AO221x1 is 2% of the tile's cells and
 lies under 26% of the router's second-pass violations (closure_1.rst).
